@@ -1,0 +1,355 @@
+Trigger concentrator specification
+==================================
+
+The trigger concentrator (fireweed-tc) takes twelve 32-bit lane words in
+every 40 MHz bunch crossing, calibrates and ranks the 48 calorimeter cells
+that they carry, and writes one variable-length frame per crossing into a
+128-bit stream. The stream passes through a 256-word buffer and leaves on
+eight 16-bit output lanes at a fixed latency. The core runs at 80 MHz
+(``core_clk``), so a crossing lasts two core cycles and every unit accepts
+one event every two cycles without stalling.
+
+The design has two levels. The slice (``tc_slice``) handles three lanes and
+is hardened once and placed four times. The top (``tc_top``) holds the
+merge, the packer, the buffer with its four SRAM macros, the AHB-Lite slave
+with its bridge, fast control and the clock tree. Timing is signed off flat
+across both levels. The ports and registers are specified in
+:doc:`interface`.
+
+Cells and codes
+---------------
+
+The 48 cells form a grid of 4 rows (eta) by 12 columns (phi), and phi wraps
+around. Lane ``j`` carries column ``j`` and slice ``s`` (0 to 3) receives
+lanes ``3s`` to ``3s+2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Format
+   * - lane word
+     - bits 31:30 header pattern ``2'b10``, bits 29:28 crossing number
+       modulo 4, then four 7-bit input codes, row 3 in bits 27:21 down to
+       row 0 in bits 6:0
+   * - input code
+     - 4-bit exponent ``e`` (bits 6:3) and 3-bit mantissa ``m`` (bits 2:0).
+       The value is ``m`` when ``e`` is 0, else ``(8+m) << (e-1)``. The
+       largest value is 245,760, so decoded values are 18 bits.
+   * - gain
+     - 10 bits for each cell, unsigned with 8 fraction bits (256 is unity).
+       The calibrated energy is ``(value * gain) >> 8``, 20 bits, at most
+       982,080, so it cannot overflow.
+   * - output code
+     - 4-bit exponent (bits 8:5), 5-bit mantissa (bits 4:0). The value is
+       ``m`` when ``e`` is 0, else ``(32+m) << (e-1)``. Encoding rounds down:
+       for ``v`` below 32 the code is ``v``; otherwise, with ``p`` the
+       position of the leading one of ``v``, ``e = p - 4`` and
+       ``m = (v >> (p-5)) & 31``.
+   * - remainder
+     - the calibrated energy less the decoded value of its output code
+   * - threshold
+     - 9 bits for each cell, in output-code units. A cell is above threshold
+       when its output code is nonzero and not below its threshold. A cell
+       that is not above threshold counts as code 0 everywhere.
+   * - coarse code
+     - the output code with a least significant bit of 8: the code of
+       ``sum >> 3``, so value ``(32+m) << (e+2)`` for ``e`` above 0, up to
+       8,257,536. Coarse sums are 23 bits.
+   * - address
+     - 6 bits, ``12*s + 4*(lane in slice) + row``, so cell ``a`` is column
+       ``a / 4`` and row ``a % 4``
+   * - coarse region
+     - region ``r`` (0 to 3) holds columns ``3r-1``, ``3r`` and ``3r+1``
+       (column ``-1`` is column 11). Each region has a low half (rows 0
+       and 1) and a high half (rows 2 and 3), so there are eight coarse sums,
+       numbered ``2r + half``. Column ``c`` lies in region
+       ``((c + 1) mod 12) / 3``.
+
+Ranking uses the key formed by the output code and the address: a higher
+code ranks first, and of equal codes the lower address ranks first. Every
+key is distinct, so every ranking is a total order.
+
+Energy accounting
+-----------------
+
+Each coarse sum holds the calibrated energy of every cell of its region half
+that is above threshold and is not sent in the frame, plus the remainder of
+every such cell that is sent. A cell reaches the sums in one of four ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Added to its coarse sum
+   * - not forwarded by its slice
+     - its calibrated energy, by the slice (for the slice's last column, by
+       the next slice through the edge exchange)
+   * - forwarded by its slice
+     - its remainder, by the slice or through the edge exchange
+   * - forwarded, ranked 17 to ``4*TOP_K`` in the merge
+     - the decoded value of its code, by the merge
+   * - forwarded, ranked ``N+1`` to 16 in the packer
+     - the decoded value of its code, by the packer
+
+The decoded values of the sent cells plus the eight coarse sums, before the
+coarse codes round them, therefore equal the sum of the calibrated energies
+of all cells above threshold. The reference model asserts this for every
+crossing.
+
+Crossings and fast control
+--------------------------
+
+The crossing phase is set by the first ``fast_bcr`` after a core reset.
+``fast_bcr`` is asserted in the first core cycle of crossing 0. Until it
+arrives, no event is valid and the output lanes carry the idle word. Once the
+phase is set, a ``fast_bcr`` in the first cycle of a crossing sets the
+crossing counter to 0, and one in the second cycle is ignored and sets the
+``bcr_error`` status flag. The crossing counter counts 0 to 3563 and wraps.
+
+Lane words change only at crossing boundaries and must be valid in the
+second cycle of the crossing, in which the slices sample them. The slices
+receive the phase as ``bx_phase``, high in the second cycle of every crossing
+from the first accepted ``fast_bcr`` on, and ``bcr``, high with ``bx_phase``
+in crossing 0.
+
+Lane aligner
+------------
+
+Each lane carries a serial stream cut into words at an unknown bit position,
+the slip ``s`` (0 to 31). With ``P(c)`` the word sampled in crossing ``c``,
+the aligner forms ``F(c) = {P(c-1), P(c)}[63-s:32-s]``, which is the
+transmitted word of the previous crossing when the slip is right. Before the
+first sample after a core reset, ``P`` is zero.
+
+The aligner runs once per crossing on ``F(c)``. The header is valid when
+bits 31:30 are ``2'b10``, and ``h`` is bits 29:28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Action in each crossing
+   * - hunt
+     - If the header is invalid, the slip advances by one (31 wraps to 0) and
+       the run count is cleared. If it is valid and either the run count is 0
+       or ``h`` is the last ``h`` plus 1 (modulo 4), the run count
+       increments; if it is valid otherwise, the run count becomes 1. The
+       last ``h`` is then ``h``. When the run count reaches 4 the lane
+       locks, with its miss count cleared.
+   * - locked
+     - If the header is valid and ``h`` is the last ``h`` plus 1, the miss
+       count is cleared and the last ``h`` becomes ``h``. Otherwise the miss
+       count increments and the last ``h`` increments. When the miss count
+       reaches 4 the lane returns to hunt with the run count cleared and
+       the slip kept.
+
+After a core reset each lane is in hunt with slip 0 and both counts 0.
+
+The delay line keeps the data bits (27:0) of the last four values of ``F``.
+In every crossing in which the lane is locked and its header is valid, the
+aligner computes ``d = (h - (c - 1 - OFFSET)) mod 4``, with ``c`` the crossing
+counter modulo 4 and ``OFFSET`` the lane offset register. In the crossing in
+which it locks, the lane's delay takes ``d``. Later, a different ``d`` sets
+the lane's sticky delay error and replaces the delay. The lane's output in
+crossing ``c`` is the delay line entry ``F(c - delay)`` when the lane is
+locked, after the state update of crossing ``c``, and zero otherwise. Every
+lane's output in crossing ``c`` then belongs to event ``E = c - 1 - OFFSET``.
+
+A lane that arrives ``k`` crossings late against the reference
+(``P(c) = W(c - k)`` for transmitted words ``W``) gets delay
+``(OFFSET - k) mod 4``. Lanes must therefore arrive within a window of four
+crossings, from ``OFFSET - 3`` to ``OFFSET`` crossings late. A lane that
+drifts out of the window wraps its delay, which the delay error reports.
+
+Event numbering and validity
+----------------------------
+
+The event that leaves the aligners in crossing ``c`` (counted from the first
+accepted ``fast_bcr``) is numbered ``E = c - 1 - OFFSET`` modulo 3564. Events
+with ``c < 1 + OFFSET`` in the first orbit after the phase is set are not
+valid and produce no frame. Every later crossing produces exactly one frame,
+in slot ``E``. ``lane_fault`` is set in an event's frame when any of its
+twelve lanes was not locked for it.
+
+Slice datapath
+--------------
+
+For each cell, in order: decode the input code, multiply by the gain and
+drop 8 fraction bits, encode to the output code with a leading-zero count
+and a normalizing shift, and compare with the threshold. A cell that is not
+above threshold gets code 0 and adds nothing anywhere.
+
+The sorter ranks the slice's 12 cells by key and forwards the first
+``TOP_K`` as address and code. ``TOP_K`` is a package parameter, set to 8
+after the first synthesis (see :doc:`sizing`).
+
+The edge exchange sends the slice's last column (lane 2) to the next slice
+``(s + 1) mod 4`` as two 21-bit partial sums, rows 0 and 1 and rows 2 and 3.
+Each cell adds its calibrated energy, or its remainder where the slice's
+sort forwarded it. The slice sends on the neighbour that the ring reaches:
+vertical for even ``slice_id``, horizontal for odd, and receives from the
+other. Both outputs carry the same flop.
+
+The coarse summer adds, for each half of region ``s``, the contributions of
+lanes 0 and 1 of the slice (energy or remainder, as above) and the partial
+sum received from slice ``s - 1``.
+
+Merge
+-----
+
+The merge takes the four lists of ``TOP_K`` and ranks all ``4*TOP_K``
+candidates by key. The first 16 go on as the merged list. Each candidate
+ranked 17 or below adds the decoded value of its code to the coarse sum of
+its region half. The merge adds the slices' eight coarse sums to these
+partial sums and sends the list and the sums east to the packer in two
+halves, one in each cycle of the crossing, about 210 wires.
+
+Packer and frame
+----------------
+
+A frame is a bit string whose bit 0 is sent first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Content
+   * - header
+     - 16
+     - bits 7:0 the event number ``E`` modulo 256, bits 12:8 the cell count
+       ``N``, bit 13 ``lane_fault``, bit 14 ``folded`` (a merged candidate
+       with a nonzero code was not sent), bit 15 ``resync`` (the frame of
+       event 2 of the orbit, which starts at offset 0)
+   * - map
+     - 48
+     - bit ``a`` set when cell ``a`` is sent
+   * - codes
+     - ``9*N``
+     - the output codes of the sent cells in increasing address order
+   * - coarse
+     - 72
+     - the eight coarse codes, sum 0 first
+
+Its length is ``136 + 9*N`` bits, 136 to 280. Each event owns a slot of two
+stream words (256 bits). The frame of event ``E`` starts in the first word
+of its slot at bit offset ``o(E)`` (0 to 127) and the next frame starts where
+it ends or at the start of the next slot, whichever is later:
+
+``o(E+1) = max(0, o(E) + 136 + 9*N(E) - 256)``.
+
+Bits between the end of a frame and the start of the next are zero. Stream
+bit ``p`` of a slot is word ``p / 128``, bit ``p % 128``.
+
+The packer picks ``N`` as the smaller of the number of merged candidates with
+a nonzero code and the largest count that keeps ``o(E+1)`` at most a limit
+``lim``:
+
+``N = min(count_nonzero, 16, floor((120 + lim - o(E)) / 9))``
+
+with ``lim`` 120 for event 0 of an orbit, 0 for event 1, and 127 otherwise.
+The frame of event 2 of every orbit therefore starts at offset 0, which is
+the receiver's point of resynchronization. The sent cells are the first
+``N`` of the merged list; candidates ranked ``N+1`` to 16 are folded into
+the coarse sums. Under sustained load with every cell above threshold the
+offset settles at 120, 126, 123 with 13 or 14 cells a frame.
+
+The stream starts at slot 0 (event 0) with offset 0 after the phase is set.
+
+Buffer
+------
+
+Four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, each behind
+``tc_sram_256x32``, hold 32 bits of the stream word (macro ``i`` bits
+``32i+31:32i``). Port 0 writes word ``w`` in every cycle, ``w`` counting up
+from 0 after a core reset. Port 1 reads word ``w - D`` with the fixed read
+offset ``D`` (package parameter ``BUFFER_OFFSET``). Before the phase is set
+and before the first frame, the written words are zero. The SRAMs are not
+reset, so the output lanes carry the idle word (zero) until ``D`` words have
+been written after a core reset. Read data comes after the falling edge and
+is captured at the next rising edge by a flop beside the macro.
+
+The SRAM Liberty is typical only, so every timing figure that rests on it is
+an estimate.
+
+Latency
+-------
+
+The latency is counted from the first cycle in which a lane with delay 0
+presents the word of a crossing at ``in_lane`` to the first cycle in which
+``out_lane`` carries the first word of that crossing's slot. It is the same
+for every crossing, every slip and every reset, and is printed by every
+bench run as ``FIGURE latency_cycles``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``core_clk``
+     - 12.5 ns
+     - 50 ns
+     - slices, merge, packer, buffer, fast control, bridge core half
+   * - ``hclk``
+     - 25 ns
+     - 50 ns
+     - AHB slave, bridge AHB half
+
+The clocks are asynchronous. The only crossing is the bridge, a four-phase
+request and acknowledge handshake with two-flop synchronizers in
+``tc_sync``. The bridge's address, write-data and read-data registers have
+no reset and are loaded only when a transfer starts, so a reset of either
+side never changes what the other side may still be reading.
+
+``core_rst_n`` is asynchronous and active low. It is synchronized at the top
+and reaches every core flop, in the top and in the slices, through one
+further register, so that every core flop leaves reset in the same cycle.
+``hresetn`` is asserted asynchronously and released on an ``hclk`` edge, as
+AHB requires, so the ``hclk`` domain takes it directly. Each reset is
+synchronized into the other domain only for the bridge. The ``test_mode``
+multiplexer stands after the last register of every reset path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 8 ``hclk`` cycles (200 ns in func)
+     - clears the core: phase, crossing counter, aligners, gains and
+       thresholds to their reset values, status, the write address and the
+       buffer fill count. The AHB slave answers every transfer with ERROR
+       while the core is in reset, and ends a transfer in flight so. After
+       the reset, the output lanes are idle until the phase is set and
+       ``D`` words have been written.
+   * - ``hresetn``
+     - 8 ``hclk`` cycles (200 ns in func)
+     - clears the AHB slave and the bridge's AHB half. The core, its
+       configuration and the stream are unchanged. A request that the core
+       half has already seen completes there.
+
+The minimum length covers two synchronizer stages of the slower clock, the
+registered reset tree, and the bridge handshake, whose other half must see
+the request or acknowledge fall. After its own reset, each half of the
+bridge ignores the other until it has seen the other's signal low once.
+
+In ``shift`` both clock pins carry 20 MHz, ``scan_en`` and ``test_mode`` are
+1, and every clock gate is open. There are nine chains. Chains 0 to 7 are on
+``core_clk`` and pass through the slices, two in each, with the top's core
+flops shared among them. Chain 8 holds the ``hclk`` flops. No chain ends on a
+synchronizer's first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
+cells behind ``tc_clock_gate``. Pipeline registers that load once per
+crossing are gated on the crossing phase, and configuration registers on
+their write strobe.
