@@ -134,12 +134,12 @@ bits 31:30 are ``2'b10``, and ``h`` is bits 29:28.
    * - State
      - Action in each crossing
    * - hunt
-     - If the header is invalid, the slip advances by one (31 wraps to 0) and
-       the run count is cleared. If it is valid and either the run count is 0
-       or ``h`` is the last ``h`` plus 1 (modulo 4), the run count
-       increments; if it is valid otherwise, the run count becomes 1. The
-       last ``h`` is then ``h``. When the run count reaches 4 the lane
-       locks, with its miss count cleared.
+     - If the header is valid and either the run count is 0 or ``h`` is the
+       last ``h`` plus 1 (modulo 4), the run count increments and the last
+       ``h`` becomes ``h``. Otherwise the slip advances by one (31 wraps to
+       0) and the run count is cleared, so that a constant pattern that
+       looks like a header cannot hold the search. When the run count
+       reaches 4 the lane locks, with its miss count cleared.
    * - locked
      - If the header is valid and ``h`` is the last ``h`` plus 1, the miss
        count is cleared and the last ``h`` becomes ``h``. Otherwise the miss
@@ -147,7 +147,10 @@ bits 31:30 are ``2'b10``, and ``h`` is bits 29:28.
        reaches 4 the lane returns to hunt with the run count cleared and
        the slip kept.
 
-After a core reset each lane is in hunt with slip 0 and both counts 0.
+After a core reset each lane is in hunt with slip 0 and both counts 0. The
+aligner first runs in crossing 1 after the phase is set, because in crossing
+0 the funnel holds only one sampled word. A lane that arrives with slip 0
+therefore locks in crossing 4.
 
 The delay line keeps the data bits (27:0) of the last four values of ``F``.
 In every crossing in which the lane is locked and its header is valid, the
@@ -223,8 +226,9 @@ A frame is a bit string whose bit 0 is sent first:
    * - header
      - 16
      - bits 7:0 the event number ``E`` modulo 256, bits 12:8 the cell count
-       ``N``, bit 13 ``lane_fault``, bit 14 ``folded`` (a merged candidate
-       with a nonzero code was not sent), bit 15 ``resync`` (the frame of
+       ``N``, bit 13 ``lane_fault``, bit 14 ``folded`` (a candidate of the
+       merged list of 16 with a nonzero code was not sent, so ``N`` is
+       below their count), bit 15 ``resync`` (the frame of
        event 2 of the orbit, which starts at offset 0)
    * - map
      - 48

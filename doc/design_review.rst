@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. Each finding below was shown with a
+failing case and changed the plan as stated. The last column names the
+testbench run (``+test=NAME``) or the flow run that covers it. Rows marked as
+a later run are covered by a stage that is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A word cut at slip 4 holds the data of one crossing and the header of
+       the next. Rotating that word finds a valid header over the wrong
+       energies, so the lane locks with wrong cells.
+     - The aligner takes 32 bits out of the previous and current words (a
+       64-to-32 funnel) at the slip found by the header search.
+     - runs ``slips_a``, ``slips_b``, ``slips_c``: serial streams cut at
+       every slip from 0 to 31, compared with the model
+   * - DR-2
+     - high
+     - Matching lanes to the crossing counter modulo 4 alone gives delays 3
+       and 0 to two lanes one crossing apart across a multiple of four, so
+       every event mixes crossings X and X+4 while both lanes are locked.
+     - A lane offset register sets the reference. Lanes must arrive within a
+       window of four crossings of it, a delay that wraps is reported as a
+       delay error, and every lane's delay can be read.
+     - run ``skew``: lanes 0 to 5 one crossing behind lanes 6 to 11 with
+       offset 1, ``fast_bcr`` at each phase, latency measured each time
+   * - DR-3
+     - high
+     - The band between the slice rows would carry the top 16, the fold
+       candidates and the coarse sums east, about 640 wires, against about
+       200 tracks once the merge is placed there.
+     - The merge folds the candidates below rank 16 itself and sends the
+       list and the partial sums east in two halves, about 212 wires.
+     - global route of the top floorplan with slice abstracts, overflow at
+       ``TOP_K`` 8 and 10 (runs/)
+   * - DR-4
+     - high
+     - Synchronizing ``hresetn`` again inside the block loses a write in the
+       first ``hclk`` cycle after reset, with an OKAY response.
+     - The ``hclk`` domain takes ``hresetn`` directly, timed as an AHB input.
+       It is synchronized only into the core for the bridge.
+     - run ``resets``: a write in the first ``hclk`` cycle after
+       ``hresetn`` rises, read back
+   * - DR-5
+     - medium
+     - With the ``test_mode`` bypass in front of the registered reset, a
+       shifted pattern on that register clears the slices on half the
+       shift cycles.
+     - The ``test_mode`` multiplexer stands after the last register of every
+       reset path, the copies into the other domain included.
+     - later run: scan shift simulation of the stitched netlists
+   * - DR-6
+     - medium
+     - A phase taken from the reset release makes the latency L or L+1 from
+       one reset to the next, and a ``fast_bcr`` on the other parity gives a
+       crossing of one or three cycles.
+     - The first ``fast_bcr`` after a core reset sets the phase and the slot
+       parity. No event is valid before it, and a later one on the wrong
+       cycle is flagged and ignored.
+     - run ``skew``: core reset released on both parities, a ``fast_bcr``
+       on the second cycle of a crossing, latency and frame starts checked
+   * - DR-7
+     - medium
+     - Folding candidates at their decoded value loses the rounding
+       remainder. With every cell at full scale a crossing loses 293,056.
+     - Each slice adds the remainder of every forwarded cell to the coarse
+       sum, and the exchanged column carries remainders for forwarded cells.
+     - run ``fold``: more than 16 cells above threshold, compared with the
+       model, which asserts the energy identity for every crossing
+   * - DR-8
+     - medium
+     - A region half can sum to 5,892,480, beyond the 1,032,192 of the 9-bit
+       output code, so saturation loses 15% of a full-scale crossing.
+     - The coarse code has a least significant bit of 8 and reaches
+       8,257,536. Coarse adders are 23 bits.
+     - run ``maximum``: the all-maximum crossing at unity and full gain
+   * - DR-9
+     - medium
+     - The 387 west-edge pins need about 263 um of met3 edge, but only about
+       250 um lies outside the slices, and a pin beside a slice cannot turn.
+     - A west channel about 50 um wide between the die edge and the west
+       slices.
+     - pin placement and global route of the top floorplan; the floorplan
+       check's pin-side test
+   * - DR-10
+     - high
+     - A bridge request to write gain 20 is seen by the core half, then
+       ``hresetn`` clears address and data before the core half acts, so
+       the core writes 0 to cell 0, which was never addressed.
+     - The bridge's address, write-data and read-data registers have no
+       reset and load only when a transfer starts. The minimum reset length
+       lets the other half finish a request it has seen.
+     - run ``bridge``: each reset started in each ``hclk`` cycle of a write,
+       other registers checked unchanged
+   * - DR-11
+     - medium
+     - Picking the largest N that fits, whatever the occupancy, sends empty
+       cells. After six empty crossings the offset stands at 126 and a
+       crossing with 16 real cells gets only 13.
+     - N is the smaller of the count of merged candidates with a nonzero
+       code and the largest count that fits. Zero codes never enter the map.
+     - runs ``workload`` and ``fold``, compared with the model; empty
+       crossings give N = 0
+   * - DR-12
+     - medium
+     - Frame starts depend on every earlier length, so one corrupted N, or
+       a receiver that starts late, loses every later frame.
+     - In events 0 and 1 of every orbit the packer also limits N so that
+       the frame of event 2 starts at offset 0, the receiver's point of
+       resynchronization, flagged in its header.
+     - run ``orbit``: the bench's receiver finds the frame of event 2 at
+       offset 0 after the counter wraps
