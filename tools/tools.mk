@@ -1,0 +1,32 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+THREADS ?= 4
+
+# synthesis: top, output folder, SDC, resets, sources, black boxes, macro
+# Liberty and macro LEF
+define synthesize
+mkdir -p $(2)
+SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RESETS='$(4)' \
+SYNTH_FILES='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBS='$(7)' \
+SYNTH_MACRO_LEFS='$(8)' THREADS=$(THREADS) \
+$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+grep -h "FLOW-040" $(2)/synth.log
+endef
+
+# layout step: script, results folder, log name, further environment
+define layout
+mkdir -p $(2)/reports
+RESULTS_DIR='$(2)' REPORTS_DIR='$(2)/reports' $(4) \
+$(LAYPNR) -threads $(THREADS) -exit $(1) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
+tools/check_layout_log.sh $(2)/$(3).log
+endef
+
+# equivalence of a placed database with the RTL: work folder, top,
+# database, synthesis stages, sources
+define equivalence
+LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
+tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+tail -1 $(1).log
+endef
