@@ -35,6 +35,7 @@ module tc_lane_aligner (
   logic [1:0]  next_last_header;
   logic [1:0]  next_delay;
   logic        error_event;
+  logic        primed;
 
   // lane capture
   tc_clock_gate u_capture_gate (
@@ -69,19 +70,21 @@ module tc_lane_aligner (
     next_run = run;
     next_miss = miss;
     next_last_header = last_header;
-    if (!locked) begin
-      next_last_header = header;
-      if (!header_valid) begin
-        next_slip = slip + 5'd1;
-        next_run = 2'd0;
-      end else if (run == 2'd0 || in_sequence) begin
+    if (!primed) begin
+      next_locked = 1'b0;
+    end else if (!locked) begin
+      // a run that breaks moves the slip on, so a constant pattern that
+      // looks like a header cannot hold the search
+      if (header_valid && (run == 2'd0 || in_sequence)) begin
         next_run = run + 2'd1;
+        next_last_header = header;
         if (run == 2'd3) begin
           next_locked = 1'b1;
           next_miss = 2'd0;
         end
       end else begin
-        next_run = 2'd1;
+        next_slip = slip + 5'd1;
+        next_run = 2'd0;
       end
     end else if (header_valid && in_sequence) begin
       next_miss = 2'd0;
@@ -100,13 +103,14 @@ module tc_lane_aligner (
   always_comb begin
     next_delay = delay;
     error_event = 1'b0;
-    if (next_locked && header_valid) begin
+    if (primed && next_locked && header_valid) begin
       next_delay = distance;
       error_event = locked && distance != delay;
     end
   end
 
-  // state and delay line
+  // state and delay line, first updated in crossing 1 because in crossing 0
+  // the funnel holds only one sampled word
   tc_clock_gate u_state_gate (
     .clk       (core_clk),
     .enable    (first_cycle),
@@ -123,6 +127,9 @@ module tc_lane_aligner (
       last_header <= '0;
       delay <= '0;
       line <= '{default: '0};
+      primed <= 1'b0;
+    end else if (!primed) begin
+      primed <= 1'b1;
     end else begin
       locked <= next_locked;
       slip <= next_slip;
