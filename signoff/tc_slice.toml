@@ -4,3 +4,35 @@ design = "designs/tc_slice.json"
 # the top's buffer is part of the bench that tests the slice where it stands
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tc_slice.shift.sdc"]
+
+[[timing.port]]
+name = "core_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.3, 6.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "slice_id*"
+input_ns = [0.0, 1.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 8.1]
+output_ns = [-0.2, 8.1]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[files]
+synth = "build/synth/tc_slice/tc_slice.v"

@@ -1,0 +1,107 @@
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+BUILD := build
+
+SLICE_RTL := rtl/tc_pkg.sv rtl/common/tc_clock_gate.sv rtl/common/tc_sync.sv $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := rtl/tc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+
+# SRAM views for the run
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS := $(BUILD)/views
+SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(VIEWS)/$(SRAM).lef
+
+.PHONY: views
+views: $(SRAM_LIB) $(SRAM_LEF)
+
+$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py
+	python3 flow/common/sram_views.py $(VIEWS)
+
+# slice
+SLICE_SYNTH := $(BUILD)/synth/tc_slice
+SLICE := $(BUILD)/tc_slice
+SLICE_FLOW_SDC := constraints/tc_slice.flow.sdc
+SLICE_SDC_FILES := $(wildcard constraints/tc_slice.*.sdc)
+SLICE_FLOOR_SCRIPTS := flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_PLACE_SCRIPTS := flow/slice/settings.tcl flow/slice/place.tcl flow/slice/checks.tcl flow/common/scan_stitch.tcl
+
+.PHONY: synth-slice floorplan-slice place-slice eqcheck-slice early-slice check-floorplan-slice ci-slice clean-slice
+synth-slice: $(SLICE_SYNTH)/tc_slice.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/5_place.def
+
+$(SLICE_SYNTH)/tc_slice.v: $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl
+	$(call synthesize,tc_slice,$(SLICE_SYNTH),$(SLICE_FLOW_SDC),rst_n,$(SLICE_RTL),,,)
+
+$(SLICE)/2_floorplan.odb: $(SLICE_SYNTH)/tc_slice.v $(SLICE_FLOOR_SCRIPTS) $(SLICE_SDC_FILES)
+	$(call layout,flow/slice/floorplan.tcl,$(SLICE),floorplan,SLICE_NETLIST=$< SLICE_SDC=$(SLICE_FLOW_SDC))
+
+$(SLICE)/5_place.def: $(SLICE)/2_floorplan.odb $(SLICE_PLACE_SCRIPTS)
+	$(call layout,flow/slice/place.tcl,$(SLICE),place,SLICE_SDC=$(SLICE_FLOW_SDC))
+	cat $(SLICE)/reports/place_summary.txt
+
+eqcheck-slice: $(SLICE)/5_place.def
+	$(call equivalence,$(SLICE)/eqcheck,tc_slice,$(SLICE)/5_place.odb,$(SLICE_SYNTH)/stages,$(SLICE_RTL))
+
+SLICE_SIGNOFF ?= signoff/tc_slice.toml
+
+early-slice: $(SLICE)/5_place.def
+	signoff run $(SLICE_SIGNOFF) --early $< --out $(BUILD)/signoff/tc_slice.early -j $(THREADS)
+
+check-floorplan-slice: $(SLICE)/5_place.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/slice/settings.tcl
+
+ci-slice: place-slice eqcheck-slice early-slice check-floorplan-slice
+
+clean-slice:
+	rm -rf $(SLICE_SYNTH) $(SLICE)
+
+# top
+TOP_SYNTH := $(BUILD)/synth/tc_top
+TOP_SYNTH_SDC ?= constraints/tc_top.func.sdc
+
+.PHONY: synth-top
+synth-top: $(TOP_SYNTH)/tc_top.v
+
+$(TOP_SYNTH)/tc_top.v: $(TOP_RTL) $(wildcard constraints/tc_top*.sdc) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl
+	$(call synthesize,tc_top,$(TOP_SYNTH),$(TOP_SYNTH_SDC),core_rst_n hresetn,$(TOP_RTL),tc_slice,$(SRAM_LIB),$(SRAM_LEF))
+
+# the top's floorplan, placement and later steps come from its own include.
+-include flow/top/top.mk
+
+# checks run by continuous integration
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: check check-model check-function check-mutants check-flow early-top
+
+check-model:
+	python3 -m unittest discover model
+	python3 model/gen_cases.py --check
+
+check-function:
+	signoff run signoff/tc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tc_top.function -j $(THREADS)
+	signoff run signoff/tc_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tc_slice.function -j $(THREADS)
+
+check-mutants:
+	signoff run signoff/tc_top.toml --only mutants --out $(SIGNOFF_OUT)/tc_top.mutants -j $(THREADS)
+	signoff run signoff/tc_slice.toml --only mutants --out $(SIGNOFF_OUT)/tc_slice.mutants -j $(THREADS)
+
+early-top: $(TOP_SYNTH)/tc_top.v views-slice
+	signoff run signoff/tc_top.toml --early $< --out $(SIGNOFF_OUT)/tc_top.early -j $(THREADS)
+
+check-flow:
+	scripts/ci_flow.sh
+
+check: check-model check-function check-mutants check-flow early-top
+
+# slice views for the top: LEF, and Liberty one corner a session
+SLICE_VIEW_STAGE ?= 5_place
+SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SLICE_VIEWS := $(SLICE)/views
+.PHONY: views-slice
+views-slice: $(foreach c,$(SLICE_CORNERS),$(SLICE_VIEWS)/tc_slice_$(c).lib)
+
+$(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def flow/slice/views.tcl constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc
+	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
+
+$(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib

@@ -1,0 +1,9 @@
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# the timing views leave drivers to the top, because a driving cell of the
+# slow library would be counted into every arc of every corner's view.
+source [file join [file dirname [info script]] tc_slice.ports.sdc]

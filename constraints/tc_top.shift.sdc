@@ -1,0 +1,10 @@
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+create_clock -name hclk -period 50.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.4 [get_clocks {core_clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk hclk}]
+
+# shift mode opens every clock gate and bypasses the reset registers
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] tc_top.ports.sdc]

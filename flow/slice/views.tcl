@@ -1,0 +1,19 @@
+source flow/slice/settings.tcl
+set results $::env(RESULTS_DIR)
+set corner $::env(VIEW_CORNER)
+set views $results/views
+file mkdir $views
+
+# one corner a session, so that each view keeps its own delays
+read_lef $tech_lef
+read_lef $cell_lef
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_db $results/$::env(VIEW_STAGE).odb
+read_sdc constraints/tc_slice.views.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name tc_slice_$corner $views/tc_slice_$corner.lib
+if {$corner eq "ss_100C_1v60"} {
+  write_abstract_lef -bloat_occupied_layers $views/tc_slice.lef
+}

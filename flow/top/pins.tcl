@@ -1,0 +1,67 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# edges of the placed macros
+proc master_boxes {block master} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+  }
+  return $boxes
+}
+set slice_boxes [master_boxes $block tc_slice]
+set sram_boxes [master_boxes $block sky130_sram_1kbyte_1rw1r_32x256_8]
+set slice_south [tcl::mathfunc::min {*}[lmap box $slice_boxes { lindex $box 1 }]]
+set slice_north [tcl::mathfunc::max {*}[lmap box $slice_boxes { lindex $box 3 }]]
+set slice_east [tcl::mathfunc::max {*}[lmap box $slice_boxes { lindex $box 2 }]]
+set slice_height [expr {[lindex $slice_boxes 0 3] - [lindex $slice_boxes 0 1]}]
+set band_south [expr {$slice_south + $slice_height}]
+set band_north [expr {$slice_north - $slice_height}]
+set sram_west [tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 0 }]]
+set sram_south [tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 1 }]]
+set sram_north [tcl::mathfunc::max {*}[lmap box $sram_boxes { lindex $box 3 }]]
+
+# port bits by bus index
+proc bus_bits {block bus first last} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${bus}\\\[(\\d+)\\\]$" [$bterm getName] -> bit] && $bit >= $first && $bit <= $last} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# west edge, south to north: clock and reset at the corner, then the lanes
+# of SE (south strip), SW, fast control at the band, NW and NE (north strip)
+set lane_split_south [expr {$slice_south + 0.24 * $slice_height}]
+set lane_split_north [expr {$slice_north - 0.24 * $slice_height}]
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:1-12
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 288 383] -region left:14-$lane_split_south
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 0 95] -region left:$lane_split_south-$band_south
+set_io_pin_constraint -pin_names fast_bcr -region left:$band_south-$band_north
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 96 191] -region left:$band_north-$lane_split_north
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 192 287] -region left:$lane_split_north-[expr {$die_height - 2}]
+
+# east edge: each output lane beside the read side of its macro row
+set_io_pin_constraint -pin_names [bus_bits $block out_lane 0 63] -region right:4-[expr {$sram_south - 4}]
+set_io_pin_constraint -pin_names [bus_bits $block out_lane 64 127] -region right:[expr {$sram_north + 4}]-[expr {$die_height - 4}]
+
+# south edge under the top region: AHB, then scan
+set ahb_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^h} [$bterm getName]]} { lappend ahb_ports [$bterm getName] }
+}
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(scan_|test_mode)} [$bterm getName]]} { lappend scan_ports [$bterm getName] }
+}
+set top_middle [expr {($slice_east + $sram_west) / 2}]
+set_io_pin_constraint -pin_names [lsort -dictionary $ahb_ports] -region bottom:[expr {$slice_east + 10}]-$top_middle
+set_io_pin_constraint -pin_names [lsort -dictionary $scan_ports] -region bottom:$top_middle-[expr {$sram_west - 10}]
+
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks

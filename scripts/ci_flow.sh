@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export THREADS=${THREADS:-4}
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+bad_floorplan_fails() {
+  mkdir -p build
+  ! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+      --settings flow/slice/settings.tcl > build/floorplan_bad.log
+}
+
+step "slice synthesis" make synth-slice
+step "slice floorplan" make floorplan-slice
+step "slice placement" make place-slice
+step "slice equivalence" make eqcheck-slice
+step "slice early sign-off" make early-slice
+step "slice floorplan check" make check-floorplan-slice
+step "floorplan check on a bad floorplan" bad_floorplan_fails
+
+echo "flow: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
