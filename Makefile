@@ -67,8 +67,6 @@ synth-top: $(TOP_SYNTH)/tc_top.v
 $(TOP_SYNTH)/tc_top.v: $(TOP_RTL) $(wildcard constraints/tc_top*.sdc) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl
 	$(call synthesize,tc_top,$(TOP_SYNTH),$(TOP_SYNTH_SDC),core_rst_n hresetn,$(TOP_RTL),tc_slice,$(SRAM_LIB),$(SRAM_LEF))
 
-# the top's floorplan, placement and later steps come from its own include.
--include flow/top/top.mk
 
 # checks run by continuous integration
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -105,3 +103,6 @@ $(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def flow/slice/views
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
+
+# the top's floorplan, placement and later steps come from its own include.
+-include flow/top/top.mk

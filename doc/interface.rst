@@ -68,14 +68,19 @@ The slave takes a transfer when ``hsel`` and ``hready`` are high and
 ``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY
 response and have no effect. Every accepted transfer to a register is carried
 into the core domain by the bridge, and the slave holds ``hreadyout`` low
-until the bridge's handshake has finished, about 8 ``hclk`` cycles. A
+until the bridge's handshake has finished. An accepted transfer takes 9
+``hclk`` cycles from its address phase to the end of its data phase, and the
+first one after ``hresetn`` takes 10. A
 transfer is answered with a two-cycle ERROR response, and has no effect, when:
 
 - its address is not in the register map;
 - it is a write of a size other than a word, or any access of more than a
   word;
 - its address is not aligned to its size;
-- the core domain is in reset, as seen through the synchronized core reset.
+- the core domain is in reset or has not yet been seen ready since its
+  reset. The core half's ready flag is cleared at once by the core reset and
+  reaches ``hclk`` through a synchronizer, so transfers are refused for 4 to 5
+  ``hclk`` cycles after ``core_rst_n`` rises.
   A transfer in flight when the core reset asserts ends with ERROR too, and
   any write that the core had already taken may have happened.
 
@@ -156,6 +161,11 @@ Requests that meet
        order against a frame written in that cycle is free
    * - write of 1 to a W1C bit in the cycle in which its event recurs
      - the bit stays set (the event wins)
+   * - write to CONTROL while events flow
+     - the new offset reaches the aligners and the event numbering in the
+       same crossing. Raising the offset by 1 repeats one event number and
+       lowering it by 1 skips one, both visible in the frame headers. Every
+       lane then reports a delay error, which software clears.
    * - write to ID, or to a read-only field
      - OKAY and no effect
    * - ``fast_bcr`` in the second cycle of a crossing

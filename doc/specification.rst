@@ -187,8 +187,9 @@ and a normalizing shift, and compare with the threshold. A cell that is not
 above threshold gets code 0 and adds nothing anywhere.
 
 The sorter ranks the slice's 12 cells by key and forwards the first
-``TOP_K`` as address and code. ``TOP_K`` is a package parameter, set to 8
-after the first synthesis (see :doc:`sizing`).
+``TOP_K`` as address and code. ``TOP_K`` is a package parameter. It stays at 8
+after the first synthesis, since 6 gives the same total and 10 adds 23,000
+cells (run records, Sizing of TOP_K).
 
 The edge exchange sends the slice's last column (lane 2) to the next slice
 ``(s + 1) mod 4`` as two 21-bit partial sums, rows 0 and 1 and rows 2 and 3.
@@ -240,7 +241,10 @@ A frame is a bit string whose bit 0 is sent first:
      - 72
      - the eight coarse codes, sum 0 first
 
-Its length is ``136 + 9*N`` bits, 136 to 280. Each event owns a slot of two
+Every field is placed least significant bit first: header bit ``i`` is
+frame bit ``i``, map bit ``a`` is frame bit ``16 + a``, and bit ``b`` of the
+``q``-th code is frame bit ``64 + 9q + b``. Its length is ``136 + 9*N`` bits,
+136 to 280. Each event owns a slot of two
 stream words (256 bits). The frame of event ``E`` starts in the first word
 of its slot at bit offset ``o(E)`` (0 to 127) and the next frame starts where
 it ends or at the start of the next slot, whichever is later:
@@ -264,6 +268,10 @@ the coarse sums. Under sustained load with every cell above threshold the
 offset settles at 120, 126, 123 with 13 or 14 cells a frame.
 
 The stream starts at slot 0 (event 0) with offset 0 after the phase is set.
+An invalid event writes no frame, and the next offset is 0.
+
+To keep the offset loop short, the merge counts the candidates with a nonzero
+code and sends the count with the list, so the band carries 231 wires.
 
 Buffer
 ------
@@ -289,6 +297,27 @@ presents the word of a crossing at ``in_lane`` to the first cycle in which
 ``out_lane`` carries the first word of that crossing's slot. It is the same
 for every crossing, every slip and every reset, and is printed by every
 bench run as ``FIGURE latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Cycles
+   * - lane word at ``in_lane`` to the top's sample of the slice outputs,
+       through the aligners, the slice datapath and ``SLICE_CROSSINGS`` = 6
+     - 16
+   * - merge, band transfer, packer and append to the SRAM write of word 0
+     - 14
+   * - buffer read offset ``D`` (``BUFFER_OFFSET``)
+     - 240
+   * - read capture and output register
+     - 2
+   * - total, ``latency_cycles``
+     - 272
+
+The total is measured by the testbench in every run. The stream rows were
+measured at the stream unit alone, and the first row is the difference.
 
 Clocks, resets and modes
 ------------------------

@@ -10,6 +10,7 @@ set swapped 0
 foreach register [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $register]
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   if {[$master findMTerm SCE] ne "NULL"} continue
   if {[$master findMTerm GCLK] ne "NULL"} continue
   if {![regexp {^(.*__)(e?df[a-z]+_[0-9]+)$} [$master getName] -> library base]} {

@@ -6,7 +6,7 @@ set west_channel 50.14
 set strip 54.4
 set band 149.6
 set plain_channel 29.9
-set top_region 309.12
+set top_region 520.24
 set write_channel 70.0
 set sram_gap 60.0
 set east_strip 40.0

@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # supplies
-add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1|VDD)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1|VSS)$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -18,7 +18,8 @@ set slice_east_edge [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMin }]
 set channel_axis [ord::dbu_to_microns [expr {($slice_west_edge + $slice_east_edge) / 2}]]
 set met4_pitch 27.6
 set met4_width 1.6
-set met4_offset [expr {fmod($channel_axis - $met4_pitch / 4 - $met4_width / 2, $met4_pitch)}]
+# pdngen puts the first net's strap half a pitch beyond the offset
+set met4_offset [expr {fmod($channel_axis - $met4_pitch / 4 - $met4_pitch / 2 + $met4_pitch, $met4_pitch)}]
 
 # The met5 straps leave the slices' clock pins midway between two straps,
 # where the H-tree's arms come in on met5.
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 set met5_pitch 40.8
 set met5_width 3.2
-set met5_offset [expr {fmod([lindex $clock_rows 0] + $met5_pitch / 4 - $met5_width / 2, $met5_pitch)}]
+set met5_offset [expr {fmod([lindex $clock_rows 0] + $met5_pitch / 4 - $met5_pitch / 2 + $met5_pitch, $met5_pitch)}]
 
 # core grid: rails, met4 outside the macros, met5 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins met5

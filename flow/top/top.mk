@@ -1,0 +1,46 @@
+# floorplan study: slice abstract, floorplan, grid, pins, placement and
+# global route of the top, before the slice's own views exist
+TOP_PLAN := $(BUILD)/tc_top/plan
+TOP_K ?= $(shell sed -n 's/.*TOP_K = \([0-9]*\);/\1/p' rtl/tc_pkg.sv)
+SLICE_WIDTH ?= 625.6
+SLICE_HEIGHT ?= 625.6
+TOP_PLACE_DENSITY ?= 0.40
+TOP_PLAN_SCRIPTS := flow/top/plan.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/global_route.tcl
+TOP_PLAN_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd THREADS=$(THREADS) \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+  SLICE_LEF=$(TOP_PLAN)/tc_slice.lef NETLIST=$(TOP_SYNTH)/tc_top.v
+
+.PHONY: plan-top picture-top
+
+$(TOP_PLAN)/tc_slice.lef: flow/top/make_slice_abstract.py rtl/tc_pkg.sv
+	mkdir -p $(TOP_PLAN)
+	python3 flow/top/make_slice_abstract.py --width $(SLICE_WIDTH) --height $(SLICE_HEIGHT) \
+	  --top-k $(TOP_K) --out $@
+
+$(TOP_PLAN)/routed_global.def: $(TOP_PLAN)/tc_slice.lef $(TOP_SYNTH)/tc_top.v $(SRAM_LIB) $(SRAM_LEF) $(TOP_PLAN_SCRIPTS)
+	$(call layout,flow/top/plan.tcl,$(TOP_PLAN),plan,$(TOP_PLAN_ENV))
+
+plan-top: $(TOP_PLAN)/routed_global.def
+
+$(TOP_PLAN)/congestion.png: $(TOP_PLAN)/routed_global.def flow/top/picture.tcl
+	RESULTS_DIR=$(TOP_PLAN) $(TOP_PLAN_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl
+
+picture-top: $(TOP_PLAN)/congestion.png
+
+# placement and global route on the slice's own views, with scan flops
+TOP := $(BUILD)/tc_top
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/global_route.tcl flow/common/scan_swap.tcl
+TOP_FLOW_DENSITY ?= 0.55
+
+.PHONY: place-top
+place-top: $(TOP)/5_place.def
+
+$(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(TOP_PLACE_SCRIPTS) $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SRAM_LIB) $(SRAM_LEF) $(wildcard constraints/tc_top.*.sdc)
+	$(call layout,flow/top/place.tcl,$(TOP),place,NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=constraints/tc_top.func.sdc SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) THREADS=$(THREADS))
+	cat $(TOP)/reports/place_summary.txt
+
+# small picture of the placed top for the README
+.PHONY: picture-place-top
+picture-place-top: $(TOP)/5_place.def flow/top/layout_picture.tcl
+	LAYOUT_DEF=$(TOP)/5_place.def PICTURE=doc/tc_top_placed.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/layout_picture.tcl > $(TOP)/picture.log 2>&1

@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at ss_100C_1v60 with
+5% derates, 0.4 ns setup uncertainty, scan flops swapped in and ideal clocks
+(no tree yet), from placement parasitics. Overflow is the global router's
+total over its adjusted capacity, in tracks. Hold is the worst hold slack
+with ideal clocks. No run has reached detailed routing, so no DRC count
+exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 9 9 11 8 18
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - slice-1
+     - slice placement
+     - +0.581
+     - 0
+     - +0.45
+     - not run
+     - not run
+     - 15,768 cells, 52.6%
+   * - slice-2
+     - slice placement
+     - +0.228
+     - 0
+     - +0.572
+     - not run
+     - not run
+     - 16,152 cells, 53.3%
+   * - top-study
+     - top global route, scratch netlists
+     - not timed
+     - not timed
+     - not timed
+     - 3,539 (K 8), 5,410 (K 10)
+     - not run
+     - 2.70 x 1.51 mm die
+   * - top-1
+     - top global route
+     - -0.344
+     - -1.769
+     - -0.076
+     - 30,516
+     - not run
+     - 34,056 cells, 2.70 x 1.51 mm
+   * - top-2
+     - top global route
+     - -0.093
+     - -0.194
+     - -0.103
+     - 30,195
+     - not run
+     - 34,056 cells, 2.92 x 1.52 mm
+
+Records: ``slice.rst`` (slice-1, slice-2), ``top.rst`` (top-study, top-1,
+top-2), ``sizing.rst`` (the choice of ``TOP_K``).

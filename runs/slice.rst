@@ -1,0 +1,43 @@
+Slice placement
+===============
+
+slice-1 and slice-2 ran the slice from synthesis through timing-driven global
+placement, scan stitching, port buffering, design repair and detailed
+placement (``make place-slice``, 4 threads). The floorplan is 1,354 sites by
+229 rows, 622.84 x 622.88 um of core, sized from the first synthesis
+(167,748 um² for 15,768 cells), 6.3 um² a flop for the scan twins and about
+6,000 um² of taps, at 50% utilization.
+
+slice-1 met timing with +0.581 ns. The closest paths all end in the
+calibrator's second multiply stage, for example::
+
+    g_cell[6].u_calibrator.low_product[7] -> energy[18]    +0.581 ns
+
+slice-2 followed the change of the aligner's search rule, which adds a primed
+flag and the restart of the slip on a broken run in each aligner. The count
+rose to 16,152 cells and the slack fell to +0.228 ns, still positive. The
+placed netlist was proved equal to the RTL in both runs (scan enable held
+at 0, scan outputs left out), and the slice's early sign-off passed its SDC,
+constraint, exception and tap checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-1
+     - slice-2
+   * - cells
+     - 15,768
+     - 16,152
+   * - utilization after placement
+     - 52.6%
+     - 53.3%
+   * - setup WNS
+     - +0.581 ns
+     - +0.228 ns
+   * - hold WNS, ideal clock
+     - +0.45 ns
+     - +0.572 ns
+
+Not run: the clock tree, routing, the fast corner and the shift mode at
+placement.

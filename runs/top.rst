@@ -1,0 +1,107 @@
+Top floorplan and placement
+===========================
+
+top-study
+---------
+
+The floorplan was first judged with slice abstracts of the planned size and
+scratch netlists of the top's planned logic at ``TOP_K`` 8 and 10, placed at
+a density of 0.40 and routed globally on met1 to met5 with adjustments of
+0.45, 0.35, 0.1, 0.1 and 0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+     - total
+     - in the band
+   * - scratch, ``TOP_K`` 8, 16,826 cells
+     - 2,530
+     - 19
+     - 655
+     - 2
+     - 333
+     - 3,539
+     - 3,078
+   * - scratch, ``TOP_K`` 10, 18,078 cells
+     - 3,522
+     - 159
+     - 979
+     - 6
+     - 744
+     - 5,410
+     - 4,532
+
+Most of the overflow lay inside the merge's own cells in the band, not in
+the 231 wires that run east, so the two-half transfer of DR-3 holds. Two
+fixes came out of it: each neighbour output bit beside its input bit on the
+slice edge (plain-channel overflow 571 to 2), and a write channel widened
+from 57.9 to 71.7 um (write-channel overflow 507 to about 100). All 387
+west-edge pins are placed on met3 from 9.86 to 1435.14 um, at least 1.36 um
+apart, and the west channel overflows in 2 gcells (DR-9). These netlists
+were random layered logic, so the figures are estimates.
+
+top-1 and top-2
+---------------
+
+Both ran the synthesized top (34,056 cells of its own, 6,865 flops) on the
+slice's own LEF and slow Liberty from slice-2, with scan flops swapped in
+after the floorplan, timing-driven placement at a density of 0.55, port
+buffers, design repair, detailed placement and global route
+(``make place-top``, 8 threads).
+
+top-1 used the planned top region of 309 um. The worst paths were the
+merge's two-level compare-exchange stages::
+
+    u_stream.u_merge.input_pair[360] -> early_pair[304]     -0.344 ns
+    u_stream.u_merge.early_pair[181] -> sorted_pair[143]    -0.282 ns
+    u_fast_control.bx_phase -> u_stream.u_packer.fold_low[66]  -0.088 ns
+
+The top region held twice the planned logic and was packed, so top-2 widened
+it to 520 um, which the doubled cell count asks for. Timing improved to
+-0.093 ns, within the 0.63 ns that this stage allows, but the overflow did
+not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-1
+     - top-2
+   * - die
+     - 2.70 x 1.51 mm
+     - 2.92 x 1.52 mm
+   * - setup WNS, TNS
+     - -0.344, -1.769 ns
+     - -0.093, -0.194 ns
+   * - hold WNS, ideal clocks
+     - -0.076 ns
+     - -0.103 ns
+   * - overflow met1 / met2 / met3 / met4 / met5
+     - total 30,516
+     - 12,642 / 7,074 / 2,843 / 3,067 / 4,569
+   * - total overflow
+     - 30,516
+     - 30,195
+   * - die above 100%
+     - 9.4%
+     - 9.4%
+
+Two further placements of the top-2 floorplan failed and were not kept. A
+density of 0.35 with routability-driven placement spread the logic, raised
+routing demand from 36% to 58% and overflow to 47,242, and missed timing by
+4.0 ns. One site of padding on every cell gave 32,390 tracks and -1.36 ns.
+The overflow is local: usage over the die is 36%, and the tightest gcells
+(272% to 328%) lie where the plain channel meets the band and inside the
+merge and packer clusters. It is open. The next attempts are a fence for the
+merge along the band with soft blockages kept clear of the channel mouths,
+and one compare level a stage in the merge, which also removes its timing
+misses.
+
+Not run: the clock tree, detailed routing, the fast corner and the shift
+mode at placement.
