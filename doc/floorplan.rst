@@ -49,7 +49,9 @@ Sizes
      - 520.24
      - The top's own cells that are not in the band or beside the SRAMs
        (packer, AHB slave, bridge and configuration registers) at 50%, with
-       a lane channel beside the east slices
+       a lane channel beside the east slices. The plan's 309 um held 17,000
+       cells. The synthesized top has 34,056, so the region was widened to
+       520 um, which brought placed timing from -0.344 to -0.093 ns
    * - write channel
      - 71.7
      - Port 0 of every macro (data 32, mask 4, address 8, two controls) and
@@ -65,8 +67,9 @@ Sizes
      - the east column's port 1 address and select pins on met3, out to
        the edge
    * - die
-     - 2,911.34 x 1,509.6
-     - the sum of the above, rounded up to whole sites and rows
+     - 2,915.02 x 1,515.04
+     - the sum of the above with the hardened slice of 627.44 x 628.32,
+       rounded up to whole sites and rows
 
 Slices
 ------
