@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 BUILD := build
 

@@ -61,7 +61,8 @@
   "spec": "doc/specification.rst",
   "model": "model/tc_model.py",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "tc_slice"
   ],
   "platform": "sky130hd",
   "flow": {
