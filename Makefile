@@ -73,6 +73,7 @@ $(TOP_SYNTH)/tc_top.v: $(TOP_RTL) $(wildcard constraints/tc_top*.sdc) $(SRAM_LIB
 
 # checks run by continuous integration
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 12
 .PHONY: check check-model check-function check-mutants check-flow early-top
 
 check-model:
@@ -84,8 +85,8 @@ check-function:
 	signoff run signoff/tc_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tc_slice.function -j $(THREADS)
 
 check-mutants:
-	signoff run signoff/tc_top.toml --only mutants --out $(SIGNOFF_OUT)/tc_top.mutants -j $(THREADS)
-	signoff run signoff/tc_slice.toml --only mutants --out $(SIGNOFF_OUT)/tc_slice.mutants -j $(THREADS)
+	signoff run signoff/tc_top.toml --only mutants --out $(SIGNOFF_OUT)/tc_top.mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/tc_slice.toml --only mutants --out $(SIGNOFF_OUT)/tc_slice.mutants -j $(SIGNOFF_JOBS)
 
 early-top: $(TOP_SYNTH)/tc_top.v views-slice
 	signoff run signoff/tc_top.toml --early $< --out $(SIGNOFF_OUT)/tc_top.early -j $(THREADS)

@@ -196,8 +196,11 @@ def lock_case():
     slips = random_slips(rng)
     lanes = [Lane(slip=slip) for slip in slips]
 
-    # lane 4 goes silent and hunts again
+    # lane 4 goes silent and hunts again, then every other lane does too
     lanes[4].silent = range(70, 76)
+    for lane in range(tc.LANES):
+        if lane != 4:
+            lanes[lane].silent = range(96, 100)
 
     # lane 9 starts at the late edge of the window and slips one more crossing
     lanes[9].late = 1
