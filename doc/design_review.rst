@@ -50,7 +50,7 @@ a later run are covered by a stage that is not built yet.
        first ``hclk`` cycle after reset, with an OKAY response.
      - The ``hclk`` domain takes ``hresetn`` directly, timed as an AHB input.
        It is synchronized only into the core for the bridge.
-     - run ``resets``: a write in the first ``hclk`` cycle after
+     - run ``reset_ahb``: a write in the first ``hclk`` cycle after
        ``hresetn`` rises, read back
    * - DR-5
      - medium
@@ -101,8 +101,9 @@ a later run are covered by a stage that is not built yet.
      - The bridge's address, write-data and read-data registers have no
        reset and load only when a transfer starts. The minimum reset length
        lets the other half finish a request it has seen.
-     - run ``bridge``: each reset started in each ``hclk`` cycle of a write,
-       other registers checked unchanged
+     - runs ``reset_ahb`` and ``reset_core``: each reset started in each of
+       12 ``hclk`` cycles of a write and of a read, the other registers
+       checked unchanged
    * - DR-11
      - medium
      - Picking the largest N that fits, whatever the occupancy, sends empty
@@ -119,5 +120,6 @@ a later run are covered by a stage that is not built yet.
      - In events 0 and 1 of every orbit the packer also limits N so that
        the frame of event 2 starts at offset 0, the receiver's point of
        resynchronization, flagged in its header.
-     - run ``orbit``: the bench's receiver finds the frame of event 2 at
-       offset 0 after the counter wraps
+     - run ``orbit``: compared word for word with the model, which puts the
+       frame of event 2 at offset 0 after the counter wraps; the model's
+       self-test decodes from that point
