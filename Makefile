@@ -9,6 +9,17 @@ BUILD := build
 SLICE_RTL := rtl/tc_pkg.sv rtl/common/tc_clock_gate.sv rtl/common/tc_sync.sv $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := rtl/tc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 
+# stages follow the content of their sources, not their dates: each stage
+# depends on a digest of its sources that is rewritten only when it changes
+.PHONY: FORCE
+digest = $(BUILD)/digest/$(1).md5
+define digest_rule
+$(BUILD)/digest/$(1).md5: FORCE
+	@mkdir -p $$(dir $$@)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # SRAM views for the run
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(BUILD)/views
@@ -34,13 +45,16 @@ synth-slice: $(SLICE_SYNTH)/tc_slice.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/5_place.def
 
-$(SLICE_SYNTH)/tc_slice.v: $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl
+$(eval $(call digest_rule,synth-slice,$(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl))
+$(SLICE_SYNTH)/tc_slice.v: $(call digest,synth-slice)
 	$(call synthesize,tc_slice,$(SLICE_SYNTH),$(SLICE_FLOW_SDC),rst_n,$(SLICE_RTL),,,)
 
-$(SLICE)/2_floorplan.odb: $(SLICE_SYNTH)/tc_slice.v $(SLICE_FLOOR_SCRIPTS) $(SLICE_SDC_FILES)
+$(eval $(call digest_rule,floorplan-slice,$(SLICE_FLOOR_SCRIPTS) $(SLICE_SDC_FILES)))
+$(SLICE)/2_floorplan.odb: $(SLICE_SYNTH)/tc_slice.v $(call digest,floorplan-slice)
 	$(call layout,flow/slice/floorplan.tcl,$(SLICE),floorplan,SLICE_NETLIST=$< SLICE_SDC=$(SLICE_FLOW_SDC))
 
-$(SLICE)/5_place.def: $(SLICE)/2_floorplan.odb $(SLICE_PLACE_SCRIPTS)
+$(eval $(call digest_rule,place-slice,$(SLICE_PLACE_SCRIPTS)))
+$(SLICE)/5_place.def: $(SLICE)/2_floorplan.odb $(call digest,place-slice)
 	$(call layout,flow/slice/place.tcl,$(SLICE),place,SLICE_SDC=$(SLICE_FLOW_SDC))
 	cat $(SLICE)/reports/place_summary.txt
 
@@ -67,7 +81,8 @@ TOP_SYNTH_SDC ?= constraints/tc_top.func.sdc
 .PHONY: synth-top
 synth-top: $(TOP_SYNTH)/tc_top.v
 
-$(TOP_SYNTH)/tc_top.v: $(TOP_RTL) $(wildcard constraints/tc_top*.sdc) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl
+$(eval $(call digest_rule,synth-top,$(TOP_RTL) $(wildcard constraints/tc_top*.sdc) tools/synth.tcl))
+$(TOP_SYNTH)/tc_top.v: $(call digest,synth-top) $(SRAM_LIB) $(SRAM_LEF)
 	$(call synthesize,tc_top,$(TOP_SYNTH),$(TOP_SYNTH_SDC),core_rst_n hresetn,$(TOP_RTL),tc_slice,$(SRAM_LIB),$(SRAM_LEF))
 
 
@@ -103,7 +118,8 @@ SLICE_VIEWS := $(SLICE)/views
 .PHONY: views-slice
 views-slice: $(foreach c,$(SLICE_CORNERS),$(SLICE_VIEWS)/tc_slice_$(c).lib)
 
-$(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def flow/slice/views.tcl constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc
+$(eval $(call digest_rule,views-slice,flow/slice/views.tcl constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc))
+$(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def $(call digest,views-slice)
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib

@@ -35,7 +35,8 @@ TOP_FLOW_DENSITY ?= 0.55
 .PHONY: place-top
 place-top: $(TOP)/5_place.def
 
-$(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(TOP_PLACE_SCRIPTS) $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SRAM_LIB) $(SRAM_LEF) $(wildcard constraints/tc_top.*.sdc)
+$(eval $(call digest_rule,place-top,$(TOP_PLACE_SCRIPTS) $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(call digest,place-top) $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SRAM_LIB) $(SRAM_LEF)
 	$(call layout,flow/top/place.tcl,$(TOP),place,NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=constraints/tc_top.func.sdc SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) THREADS=$(THREADS))
 	cat $(TOP)/reports/place_summary.txt
 
