@@ -30,3 +30,10 @@ LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
 tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 tail -1 $(1).log
 endef
+
+# simulation of the RTL in four states: file list, top, seed, plusargs, log
+define simulate
+$(POPPY) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY=#1 +incdir+tb --top $(2) --seed $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+! grep -E '(BENCH|FOUR-STATE) FAIL' $(5)
+grep -E '^(BENCH|FOUR-STATE) PASS$$' $(5)
+endef
