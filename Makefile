@@ -109,7 +109,7 @@ early-top: $(TOP_SYNTH)/tc_top.v views-slice
 check-flow:
 	scripts/ci_flow.sh
 
-check: check-model check-function check-mutants check-flow early-top
+check: check-model check-function sim-bench four-state check-mutants check-flow early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 5_place
@@ -126,3 +126,35 @@ $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
 
 # the top's floorplan, placement and later steps come from its own include.
 -include flow/top/top.mk
+
+# the bench's runs and the four-state reset check in the four-state simulator
+SIM := $(BUILD)/sim
+SIM_RUNS := workload slips_a slips_b slips_c skew fold maximum lock orbit reset_core reset_ahb ahb
+SIM_PLUSARGS_workload := +test=workload
+SIM_PLUSARGS_slips_a := +test=case +case=slips_a
+SIM_PLUSARGS_slips_b := +test=case +case=slips_b
+SIM_PLUSARGS_slips_c := +test=case +case=slips_c
+SIM_PLUSARGS_skew := +test=skew +case=skew
+SIM_PLUSARGS_fold := +test=case +case=fold
+SIM_PLUSARGS_maximum := +test=case +case=maximum
+SIM_PLUSARGS_lock := +test=lock +case=lock
+SIM_PLUSARGS_orbit := +test=case +case=orbit
+SIM_PLUSARGS_reset_core := +test=reset_core +case=fold
+SIM_PLUSARGS_reset_ahb := +test=reset_ahb +case=slips_b
+SIM_PLUSARGS_ahb := +test=ahb +case=workload
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+.PHONY: sim-bench four-state
+$(SIM)/files.f: FORCE
+	@mkdir -p $(SIM)
+	@printf '%s\n' $(KIT_MODELS) $(TOP_RTL) > $@
+
+sim-bench: $(foreach run,$(SIM_RUNS),$(SIM)/$(run).log)
+
+$(SIM)/%.log: $(SIM)/files.f FORCE
+	$(call simulate,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_$*) +period_ns=12.5,$@)
+
+four-state: $(SIM)/files.f
+	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
