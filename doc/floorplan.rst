@@ -35,11 +35,13 @@ Sizes
        tracks a micron after adjustment. 96 lanes need 33 um. The rest
        carries the outer slices' scan wires and keeps 20 full rows.
    * - band
-     - 149.6
-     - It carries east the merged list and partial sums in two halves (about
-       210 wires), the configuration bus (52) and fast control (3). With
-       met5 the band offers about 470 tracks, and the merge's own cells take
-       about half of met1, so 55 rows leave a third spare.
+     - 269.28
+     - It carries east the merged list and partial sums in two halves (231
+       wires), the configuration bus (52) and fast control (3), and holds
+       the merge. The plan's 149.6 um (55 rows) fitted a merge of the planned
+       size. The synthesized merge has 15,455 cells, about 170,000 um², which
+       at 50% over the band's 1,285 um length needs about 265 um, so the band
+       has 99 rows. That halved the global route's overflow (top-3).
    * - plain channel
      - 29.9
      - It is at most 30 um wide by the specification. It carries 84
@@ -67,7 +69,7 @@ Sizes
      - the east column's port 1 address and select pins on met3, out to
        the edge
    * - die
-     - 2,915.02 x 1,515.04
+     - 2,915.02 x 1,634.72
      - the sum of the above with the hardened slice of 627.44 x 628.32,
        rounded up to whole sites and rows
 

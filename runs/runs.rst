@@ -61,5 +61,14 @@ exists yet.
      - not run
      - 34,056 cells, 2.92 x 1.52 mm
 
-Records: ``slice.rst`` (slice-1, slice-2), ``top.rst`` (top-study, top-1,
-top-2), ``sizing.rst`` (the choice of ``TOP_K``).
+   * - top-3
+     - top global route
+     - -0.088
+     - -0.140
+     - -0.036
+     - 13,487
+     - not run
+     - 34,056 cells, 2.92 x 1.63 mm
+
+Records: ``slice.rst`` (slice-1, slice-2), ``top.rst`` (top-study, top-1 to
+top-3), ``sizing.rst`` (the choice of ``TOP_K``).

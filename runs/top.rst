@@ -103,5 +103,58 @@ merge along the band with soft blockages kept clear of the channel mouths,
 and one compare level a stage in the merge, which also removes its timing
 misses.
 
+top-3
+-----
+
+A tally of the router's report for top-2 by region placed 16,529 of the
+30,195 tracks in the band, 7,802 over the slices and 3,581 in the top region.
+The band of the plan (149.6 um) was sized for a merge of the planned size,
+but the synthesized merge has 15,455 cells, about 170,000 um², which filled
+the band to about 90%. top-3 gave the band 99 rows (269.28 um), which at 50%
+holds that merge along the band's 1,285 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - top-2
+     - top-3
+   * - band
+     - 16,529
+     - 10,050
+   * - over the slices
+     - 7,802
+     - 295
+   * - top region
+     - 3,581
+     - 1,420
+   * - plain channel
+     - 2,094
+     - 1,085
+   * - west channel
+     - 10
+     - 621
+   * - total
+     - 30,195
+     - 13,487
+   * - die above 100%
+     - 9.4%
+     - 2.8%
+   * - setup WNS, TNS
+     - -0.093, -0.194 ns
+     - -0.088, -0.140 ns
+   * - hold WNS, ideal clocks
+     - -0.103 ns
+     - -0.036 ns
+
+The die grew to 2.92 x 1.63 mm. Of what is left, 9,794 tracks are horizontal
+in the band. The likely cause is the merge's sorting networks, whose stages
+wire candidates across the whole band once the placer spreads them along it.
+The west channel now overflows by 621 tracks in 326 gcells, which has not
+been analysed. The
+overflow is open. The next attempts are a compact merge region at the band's
+centre with its halves sent east, one compare level a stage, and the west
+pins grouped by slice.
+
 Not run: the clock tree, detailed routing, the fast corner and the shift
 mode at placement.
