@@ -21,7 +21,7 @@ class Lane:
     late: int = 0
     drift_at: int = None
     drift_late: int = None
-    silent: range = range(0)
+    silent: object = range(0)
 
     def lateness(self, crossing):
         if self.drift_at is not None and crossing >= self.drift_at:
@@ -196,11 +196,13 @@ def lock_case():
     slips = random_slips(rng)
     lanes = [Lane(slip=slip) for slip in slips]
 
-    # lane 4 goes silent and hunts again, then every other lane does too
+    # lane 4 goes silent and hunts again
     lanes[4].silent = range(70, 76)
+    # every other lane first misses three headers, which must not lose lock,
+    # and later four, which must
     for lane in range(tc.LANES):
         if lane != 4:
-            lanes[lane].silent = range(96, 100)
+            lanes[lane].silent = list(range(56, 59)) + list(range(96, 100))
 
     # lane 9 starts at the late edge of the window and slips one more crossing
     lanes[9].late = 1
