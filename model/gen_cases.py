@@ -122,6 +122,10 @@ def workload_case():
     gains[rng.randrange(tc.CELLS)] = 0
     thresholds = [rng.randrange(0, 0x30) for _ in range(tc.CELLS)]
     lanes = [Lane() for _ in range(tc.LANES)]
+
+    # lane 0 misses two headers right after it locks in crossing 4, which
+    # must not lose lock
+    lanes[0].silent = range(5, 7)
     return Case("workload", crossings, 0, content, lanes, gains, thresholds)
 
 
