@@ -125,7 +125,7 @@ def workload_case():
 
     # lane 0 misses two headers right after it locks in crossing 4, which
     # must not lose lock
-    lanes[0].silent = range(5, 7)
+    lanes[0].silent = range(4, 6)
     return Case("workload", crossings, 0, content, lanes, gains, thresholds)
 
 
