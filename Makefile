@@ -158,3 +158,11 @@ $(SIM)/%.log: $(SIM)/files.f FORCE
 
 four-state: $(SIM)/files.f
 	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
+
+# slice clock tree and routing, outside CI
+.PHONY: route-slice
+route-slice: $(SLICE)/7_route.def
+
+$(eval $(call digest_rule,route-slice,flow/slice/route.tcl flow/slice/settings.tcl $(SLICE_SDC_FILES)))
+$(SLICE)/7_route.def: $(SLICE)/5_place.def $(call digest,route-slice)
+	$(call layout,flow/slice/route.tcl,$(SLICE),route,SLICE_SDC=$(SLICE_FLOW_SDC))

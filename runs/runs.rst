@@ -5,8 +5,8 @@ Every run that decided something, in order. Timing is at ss_100C_1v60 with
 5% derates, 0.4 ns setup uncertainty, scan flops swapped in and ideal clocks
 (no tree yet), from placement parasitics. Overflow is the global router's
 total over its adjusted capacity, in tracks. Hold is the worst hold slack
-with ideal clocks. No run has reached detailed routing, so no DRC count
-exists yet.
+with ideal clocks, except in slice-3, which has its clock tree and the
+router's parasitic estimate. DRC is the router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,14 @@ exists yet.
      - not run
      - not run
      - 16,152 cells, 53.3%
+   * - slice-3
+     - slice detailed route
+     - +0.276
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 16,152 cells before the tree
    * - top-study
      - top global route, scratch netlists
      - not timed
@@ -70,5 +78,5 @@ exists yet.
      - not run
      - 34,056 cells, 2.92 x 1.63 mm
 
-Records: ``slice.rst`` (slice-1, slice-2), ``top.rst`` (top-study, top-1 to
+Records: ``slice.rst`` (slice-1 to slice-3), ``top.rst`` (top-study, top-1 to
 top-3), ``sizing.rst`` (the choice of ``TOP_K``).

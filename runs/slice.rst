@@ -39,5 +39,13 @@ constraint, exception and tap checks.
      - +0.45 ns
      - +0.572 ns
 
-Not run: the clock tree, routing, the fast corner and the shift mode at
-placement.
+slice-3 took the placed slice-2 through the clock tree from the centre tap
+(skew bounded at 0.2 ns), the SDC read again after the tree, setup and hold
+repair with 0.1 ns of hold margin, global route with adjustments of 0.6,
+0.45, 0.2 and 0.15 on met1 to met4, antenna repair and detailed route
+(``make route-slice``, run once by hand with 6 threads, outside CI). The
+router ended with 0 violations after six iterations (1,053, 422, 130, 39, 11,
+0). Setup WNS was +0.276 ns and hold +0.080 ns at ss_100C_1v60 on the
+global-route parasitic estimate. The router's antenna check after detailed
+routing still reports 125 violations, which are open. Not run: extraction,
+the fast corner, the shift mode, GDS and sign-off on the routed slice.
