@@ -89,7 +89,7 @@ $(TOP_SYNTH)/tc_top.v: $(call digest,synth-top) $(SRAM_LIB) $(SRAM_LEF)
 # checks run by continuous integration
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 12
-.PHONY: check check-model check-function check-mutants check-flow early-top
+.PHONY: check check-early-top check-model check-function check-coverage check-mutants check-flow early-top
 
 check-model:
 	python3 -m unittest discover model
@@ -109,10 +109,18 @@ early-top: $(TOP_SYNTH)/tc_top.v views-slice
 check-flow:
 	scripts/ci_flow.sh
 
-check: check-model check-function sim-bench four-state check-mutants check-flow early-top
+check-coverage:
+	signoff run signoff/tc_top.toml --only coverage --out $(SIGNOFF_OUT)/tc_top.coverage -j $(THREADS)
+	signoff run signoff/tc_slice.toml --only coverage --out $(SIGNOFF_OUT)/tc_slice.coverage -j $(THREADS)
+
+# continuous integration times the top against the placed slice's views
+check-early-top:
+	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
+
+check: check-model check-function check-coverage sim-bench four-state check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
-SLICE_VIEW_STAGE ?= 5_place
+SLICE_VIEW_STAGE ?= 9_final
 SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SLICE_VIEWS := $(SLICE)/views
 .PHONY: views-slice
@@ -159,10 +167,38 @@ $(SIM)/%.log: $(SIM)/files.f FORCE
 four-state: $(SIM)/files.f
 	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
 
-# slice clock tree and routing, outside CI
-.PHONY: route-slice
-route-slice: $(SLICE)/7_route.def
+# slice clock tree, routing and final database, outside CI
+.PHONY: cts-slice route-slice final-slice
+cts-slice: $(SLICE)/6_cts.odb
+route-slice: $(SLICE)/8_route.odb
+final-slice: $(SLICE)/9_final.def
 
-$(eval $(call digest_rule,route-slice,flow/slice/route.tcl flow/slice/settings.tcl $(SLICE_SDC_FILES)))
-$(SLICE)/7_route.def: $(SLICE)/5_place.def $(call digest,route-slice)
+SLICE_STAGE_SCRIPTS := flow/slice/settings.tcl flow/slice/corners.tcl $(SLICE_SDC_FILES)
+$(eval $(call digest_rule,cts-slice,flow/slice/cts.tcl $(SLICE_STAGE_SCRIPTS)))
+$(SLICE)/6_cts.odb: $(SLICE)/5_place.def $(call digest,cts-slice)
+	$(call layout,flow/slice/cts.tcl,$(SLICE),cts,SLICE_SDC=$(SLICE_FLOW_SDC))
+
+$(eval $(call digest_rule,route-slice,flow/slice/route.tcl $(SLICE_STAGE_SCRIPTS)))
+$(SLICE)/8_route.odb: $(SLICE)/6_cts.odb $(call digest,route-slice)
 	$(call layout,flow/slice/route.tcl,$(SLICE),route,SLICE_SDC=$(SLICE_FLOW_SDC))
+
+# hold misses that only extraction shows are mended on the routed database
+$(eval $(call digest_rule,eco-slice,flow/slice/eco.tcl $(SLICE_STAGE_SCRIPTS)))
+$(SLICE)/8_eco.odb: $(SLICE)/8_route.odb $(call digest,eco-slice)
+	$(call layout,flow/slice/eco.tcl,$(SLICE),eco,SLICE_SDC=$(SLICE_FLOW_SDC))
+
+$(eval $(call digest_rule,final-slice,flow/slice/final.tcl $(SLICE_STAGE_SCRIPTS)))
+$(SLICE)/9_final.def $(SLICE)/9_final.v $(SLICE)/9_final.spef &: $(SLICE)/8_eco.odb $(call digest,final-slice)
+	$(call layout,flow/slice/final.tcl,$(SLICE),final,SLICE_SDC=$(SLICE_FLOW_SDC))
+
+# GDS of the slice, its pins drawn on the routing datatype too
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+CELL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+PYTHON_EXE ?= python3
+.PHONY: gds-slice
+gds-slice: $(SLICE)/tc_slice.gds
+
+$(SLICE)/tc_slice.gds: $(SLICE)/9_final.def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --gds $(CELL_GDS) --copy-pins --out $@

@@ -7,8 +7,8 @@ import sys
 # R0 edge of each port group, with core_clk at the centre
 PIN_SIDES = [
     (r"lane\[", "west"),
-    (r"(vert_out_sum|vert_in_sum|rank_addr|rank_code|coarse_sum)\[|rank_fault$", "north"),
-    (r"(horiz_out_sum|horiz_in_sum|cfg_addr|cfg_wdata|cfg_rdata|slice_id)\[|(cfg_wr|cfg_rd|bx_phase|bcr|rst_n)$", "east"),
+    (r"(vert_out_sum|vert_in_sum|rank_addr|rank_code|coarse_sum|cfg_addr|cfg_wdata|cfg_rdata)\[|(rank_fault|cfg_wr|cfg_rd)$", "north"),
+    (r"(horiz_out_sum|horiz_in_sum|slice_id)\[|(bx_phase|bcr|rst_n)$", "east"),
     (r"(scan_in|scan_out)\[|(scan_en|test_mode)$", "south"),
 ]
 MACRO_ORIENTATIONS = {"N", "FS"}

@@ -36,3 +36,10 @@ load_ff = 20
 
 [files]
 synth = "build/synth/tc_slice/tc_slice.v"
+def = "build/tc_slice/9_final.def"
+gds = "build/tc_slice/tc_slice.gds"
+
+# the slice routes met1 to met4, and the top joins its straps from met5
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"

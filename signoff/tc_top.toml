@@ -60,3 +60,4 @@ synth = "build/synth/tc_top/tc_top.v"
 name = "tc_slice"
 lef = "build/tc_slice/views/tc_slice.lef"
 lib = { slow = "build/tc_slice/views/tc_slice_ss_100C_1v60.lib", typical = "build/tc_slice/views/tc_slice_tt_025C_1v80.lib", fast = "build/tc_slice/views/tc_slice_ff_n40C_1v95.lib" }
+

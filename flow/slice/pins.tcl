@@ -44,16 +44,18 @@ proc place_along {pins edge from to} {
   }
 }
 
-# lanes
-place_along [port_bits lane*] west 0.05 0.95
+# Lanes keep to the part of the west edge away from the strip, so that the
+# top can run the far column's lanes along the strip beside them.
+place_along [port_bits lane*] west 0.26 0.97
 
-# vertical neighbour and merge
-place_along [interleave [port_bits vert_out_sum*] [port_bits vert_in_sum*]] north 0.05 0.50
-place_along [concat [port_bits coarse_sum*] [port_bits rank_code*] [port_bits rank_addr*] [port_bits rank_fault]] north 0.55 0.97
+# vertical neighbour, configuration and merge. The configuration bus faces
+# the band, since the plain channel has no room for four copies of it.
+place_along [interleave [port_bits vert_out_sum*] [port_bits vert_in_sum*]] north 0.05 0.40
+place_along [concat [port_bits cfg_rdata*] [port_bits cfg_wdata*] [port_bits cfg_addr*] [port_bits cfg_wr] [port_bits cfg_rd]] north 0.42 0.54
+place_along [concat [port_bits coarse_sum*] [port_bits rank_code*] [port_bits rank_addr*] [port_bits rank_fault]] north 0.56 0.97
 
-# horizontal neighbour, configuration, phase and reset
+# horizontal neighbour, phase and reset
 place_along [interleave [port_bits horiz_out_sum*] [port_bits horiz_in_sum*]] east 0.05 0.50
-place_along [concat [port_bits cfg_rdata*] [port_bits cfg_wdata*] [port_bits cfg_addr*] [port_bits cfg_wr] [port_bits cfg_rd]] east 0.55 0.88
 place_along [concat [port_bits slice_id*] [port_bits rst_n] [port_bits bcr] [port_bits bx_phase]] east 0.90 0.97
 
 # scan, each chain's pins below its own stripe

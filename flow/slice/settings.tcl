@@ -3,6 +3,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # floorplan
 # the core holds the first synthesis (167,748 um2 for 15,768 cells), the scan
@@ -41,3 +42,17 @@ set scan_chains 2
 # placement
 set place_density 0.60
 set place_seed 1
+
+# clock tree and repair
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_max_skew 0.2
+set hold_margin 0.1
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+
+# routing
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set antenna_rounds 3
+set route_hold_margin 0.15
+set eco_hold_margin 0.05
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

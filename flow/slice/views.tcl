@@ -1,6 +1,7 @@
 source flow/slice/settings.tcl
 set results $::env(RESULTS_DIR)
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 set views $results/views
 file mkdir $views
 
@@ -8,10 +9,21 @@ file mkdir $views
 read_lef $tech_lef
 read_lef $cell_lef
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_db $results/$::env(VIEW_STAGE).odb
+read_db $results/$stage.odb
+
+# the routed slice gives its tree's latency and its extracted wires
+set routed [file exists $results/$stage.spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/tc_slice.views.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name tc_slice_$corner $views/tc_slice_$corner.lib
 if {$corner eq "ss_100C_1v60"} {
