@@ -43,3 +43,17 @@ gds = "build/tc_slice/tc_slice.gds"
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# scan chains are stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so the synthesized netlist has scan flops with open scan inputs and tied scan outputs"
+
+# the slice has no reset multiplexer; test_mode stays in its ports so that
+# every copy and the top share one scan interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset or clock multiplexer of its own, and test_mode is kept in its port list so that the top wires one scan interface to every copy"
