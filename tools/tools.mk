@@ -37,3 +37,9 @@ $(POPPY) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY=#1 +incdir+tb --top $(2) --seed $
 ! grep -E '(BENCH|FOUR-STATE) FAIL' $(5)
 grep -E '^(BENCH|FOUR-STATE) PASS$$' $(5)
 endef
+
+# scan flush of a stitched netlist in the simulator: work folder, further
+# arguments of scripts/scan_flush.py
+define scan_flush
+mkdir -p $(1) && python3 scripts/scan_flush.py --work $(1) --simulator '$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=#1 --top scan_flush_tb -f' $(2) > $(1)/flush.log 2>&1; status=$$?; cat $(1)/flush.log; exit $$status
+endef
