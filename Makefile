@@ -202,3 +202,20 @@ gds-slice: $(SLICE)/tc_slice.gds
 $(SLICE)/tc_slice.gds: $(SLICE)/9_final.def flow/common/stream_gds.py
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --gds $(CELL_GDS) --copy-pins --out $@
+
+# scan flush through every chain, on the placed netlists (CI) and on the
+# final ones (sign-off)
+SCAN_FLUSH := $(BUILD)/scan
+SCAN_STAGE ?= 5_place
+.PHONY: scan-flush-slice scan-flush-top scan-flush-bad
+scan-flush-slice: $(SLICE)/$(SCAN_STAGE).def
+	$(call scan_flush,$(SCAN_FLUSH)/tc_slice,--top tc_slice --netlist $(SLICE)/$(SCAN_STAGE).v --models $(KIT_MODELS) --clock core_clk --high scan_en test_mode rst_n)
+
+scan-flush-top: $(TOP)/$(SCAN_STAGE).def $(SLICE)/$(SCAN_STAGE).def
+	$(call scan_flush,$(SCAN_FLUSH)/tc_top,--top tc_top --netlist $(TOP)/$(SCAN_STAGE).v --netlist $(SLICE)/$(SCAN_STAGE).v --order $(TOP)/reports/scan_order.txt --models $(KIT_MODELS) --clock core_clk hclk --high scan_en test_mode core_rst_n hresetn)
+
+# the flush must fail on a slice netlist with one scan input cut
+scan-flush-bad: $(SLICE)/5_place.def
+	mkdir -p $(SCAN_FLUSH)/cut
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SLICE)/5_place.v > $(SCAN_FLUSH)/cut/tc_slice.v
+	! ( $(call scan_flush,$(SCAN_FLUSH)/cut,--top tc_slice --netlist $(SCAN_FLUSH)/cut/tc_slice.v --models $(KIT_MODELS) --clock core_clk --high scan_en test_mode rst_n) )

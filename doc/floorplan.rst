@@ -35,13 +35,16 @@ Sizes
        tracks a micron after adjustment. 96 lanes need 33 um. The rest
        carries the outer slices' scan wires and keeps 20 full rows.
    * - band
-     - 269.28
+     - 380.8
      - It carries east the merged list and partial sums in two halves (231
        wires), the configuration bus (52) and fast control (3), and holds
        the merge. The plan's 149.6 um (55 rows) fitted a merge of the planned
        size. The synthesized merge has 15,455 cells, about 170,000 um², which
-       at 50% over the band's 1,285 um length needs about 265 um, so the band
-       has 99 rows. That halved the global route's overflow (top-3).
+       at 50% over the band's 1,285 um length needs about 265 um. At 99 rows
+       (269.28 um) the band still overflowed horizontally by 9,794 tracks
+       (top-3), since the merge's stages and its sum pipeline fill it. At 140
+       rows the band overflow fell to about 1,800 tracks at placement
+       (top-4).
    * - plain channel
      - 29.9
      - It is at most 30 um wide by the specification. It carries 84
@@ -69,7 +72,7 @@ Sizes
      - the east column's port 1 address and select pins on met3, out to
        the edge
    * - die
-     - 2,915.02 x 1,634.72
+     - 2,915.02 x 1,746.24
      - the sum of the above with the hardened slice of 627.44 x 628.32,
        rounded up to whole sites and rows
 
@@ -95,15 +98,15 @@ neighbour across the plain channel.
    * - 1
      - NW
      - MX
-     - (50.14, 829.6)
+     - (50.14, 1,063.52)
    * - 2
      - NE
      - R180
-     - (705.64, 829.6)
+     - (707.48, 1,063.52)
    * - 3
      - SE
      - MY
-     - (705.64, 54.4)
+     - (707.48, 54.4)
 
 The slice's pins stand on the edges that its ports use, in R0:
 
@@ -113,7 +116,7 @@ The slice's pins stand on the edges that its ports use, in R0:
    * - Edge
      - Layer
      - Ports
-   * - west
+   * - west, from 26% to 97% of the height
      - met3
      - ``lane`` (96)
    * - north, west part
@@ -121,14 +124,17 @@ The slice's pins stand on the edges that its ports use, in R0:
      - ``vert_out_sum`` and ``vert_in_sum``, alternating bit by bit
    * - north, middle
      - met2
-     - ``cfg_*``, ``rst_n``, ``bx_phase``, ``bcr``, ``slice_id``
+     - ``cfg_*``
    * - north, east part
      - met2
      - ``rank_*`` and ``coarse_sum``, which in every copy is the end
        nearest the merge
-   * - east
+   * - east, south half
      - met3
      - ``horiz_out_sum`` and ``horiz_in_sum``, alternating bit by bit
+   * - east, north end
+     - met3
+     - ``rst_n``, ``bx_phase``, ``bcr``, ``slice_id``
    * - south
      - met2
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
@@ -161,16 +167,16 @@ lower row is mirrored and both rows' write pins face the write channel.
      - Lower left corner
    * - 0
      - MX
-     - (1,851.50, 320.9)
+     - (1,855.18, 438.2)
    * - 1
      - MX
-     - (2,391.54, 320.9)
+     - (2,395.22, 438.2)
    * - 2
      - R0
-     - (1,851.50, 790.1)
+     - (1,855.18, 914.3)
    * - 3
      - R0
-     - (2,391.54, 790.1)
+     - (2,395.22, 914.3)
 
 The macro blocks met1 to met3 over its whole area and met4 except at its pin
 notches and rings, so wires pass over it only on met5. Read data leaves on
@@ -199,14 +205,9 @@ Pins
      - within 12 um of the southwest corner
    * - west
      - met3
-     - ``in_lane[383:288]`` (SE)
-     - 96
-     - from 14 up to a quarter of SW's height
-   * - west
-     - met3
-     - ``in_lane[95:0]`` (SW)
-     - 96
-     - beside the rest of SW
+     - ``in_lane[95:0]`` (SW), ``in_lane[383:288]`` (SE)
+     - 192
+     - beside SW's own lane pins
    * - west
      - met3
      - ``fast_bcr``
@@ -216,7 +217,7 @@ Pins
      - met3
      - ``in_lane[191:96]`` (NW), ``in_lane[287:192]`` (NE)
      - 192
-     - beside NW, NE's lanes at its north end
+     - beside NW's own lane pins
    * - east
      - met3
      - ``out_lane[63:0]``, ``out_lane[127:64]``
@@ -229,8 +230,11 @@ Pins
      - under the top region
 
 The 387 west-edge pins need 526 um of edge at the least spacing of two met3
-tracks (1.36 um). The west channel lets a pin stand anywhere along the
-1,510 um edge, since its wire turns there before it meets a slice.
+tracks (1.36 um). Each pin stands beside the near slice's own lane pins, so
+its wire crosses the west channel straight. The far column's lanes share
+that stretch and cross the near slice on met5, which the slices leave free.
+With SE's lanes at the south end instead, their turns into the strip
+overflowed the west channel by 1,141 tracks (top-4 trial).
 
 Power grid
 ----------

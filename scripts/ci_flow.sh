@@ -32,6 +32,8 @@ step "slice equivalence" make eqcheck-slice
 step "slice early sign-off" make early-slice
 step "slice floorplan check" make check-floorplan-slice
 step "floorplan check on a bad floorplan" bad_floorplan_fails
+step "slice scan flush" make scan-flush-slice
+step "scan flush on a cut chain" make scan-flush-bad
 
 echo "flow: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,7 +29,9 @@ set tap_distance 14
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set clock_pin_layer met4
-set clock_pin_size {0.80 2.00}
+# the clock pin is wider than a via4 landing, so the top can drop onto it
+# from met5 without touching the obstruction around it
+set clock_pin_size {1.60 3.20}
 
 # power grid
 set rail_width 0.48

@@ -4,7 +4,7 @@ set db [ord::get_db]
 # sizes in um
 set west_channel 50.14
 set strip 54.4
-set band 269.28
+set band 380.8
 set plain_channel 29.9
 set top_region 520.24
 set write_channel 70.0

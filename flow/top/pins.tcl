@@ -36,16 +36,16 @@ proc bus_bits {block bus first last} {
   return [lsort -dictionary $names]
 }
 
-# west edge, south to north: clock and reset at the corner, then the lanes
-# of SE (south strip), SW, fast control at the band, NW and NE (north strip)
-set lane_split_south [expr {$slice_south + 0.24 * $slice_height}]
-set lane_split_north [expr {$slice_north - 0.24 * $slice_height}]
+# West edge, south to north: clock and reset at the corner, the lanes of SW
+# and SE beside SW's own lane pins, fast control at the band, then the lanes
+# of NW and NE beside NW's. The far column's lanes cross the near slice on
+# met5, so they share its stretch of the edge.
+set lane_south [expr {$slice_south + 0.26 * $slice_height - 4}]
+set lane_north [expr {$slice_north - 0.26 * $slice_height + 4}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:1-12
-set_io_pin_constraint -pin_names [bus_bits $block in_lane 288 383] -region left:14-$lane_split_south
-set_io_pin_constraint -pin_names [bus_bits $block in_lane 0 95] -region left:$lane_split_south-$band_south
+set_io_pin_constraint -pin_names [concat [bus_bits $block in_lane 0 95] [bus_bits $block in_lane 288 383]] -region left:$lane_south-$band_south
 set_io_pin_constraint -pin_names fast_bcr -region left:$band_south-$band_north
-set_io_pin_constraint -pin_names [bus_bits $block in_lane 96 191] -region left:$band_north-$lane_split_north
-set_io_pin_constraint -pin_names [bus_bits $block in_lane 192 287] -region left:$lane_split_north-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [concat [bus_bits $block in_lane 96 191] [bus_bits $block in_lane 192 287]] -region left:$band_north-$lane_north
 
 # east edge: each output lane beside the read side of its macro row
 set_io_pin_constraint -pin_names [bus_bits $block out_lane 0 63] -region right:4-[expr {$sram_south - 4}]

@@ -5,14 +5,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# design
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(SRAM_LEF)
-read_lef $::env(SLICE_LEF)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(SRAM_LIB)
-read_liberty $::env(SLICE_LIB)
+source $flow_dir/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design tc_top
 read_sdc $::env(TOP_SDC)
@@ -29,9 +22,12 @@ write_def $results/2_floorplan.def
 
 # placement
 set_routing_layers -signal met1-met5
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+set_dont_use $dont_use_cells
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
 write_db $results/3_global_place.odb
+
+source $flow_dir/scan_stitch.tcl
+write_db $results/4_stitch.odb
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -41,6 +37,7 @@ detailed_placement
 check_placement
 write_db $results/5_place.odb
 write_def $results/5_place.def
+write_verilog $results/5_place.v
 
 # placed timing
 estimate_parasitics -placement

@@ -29,16 +29,47 @@ picture-top: $(TOP_PLAN)/congestion.png
 
 # placement and global route on the slice's own views, with scan flops
 TOP := $(BUILD)/tc_top
-TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/global_route.tcl flow/common/scan_swap.tcl
+TOP_FLOW_SDC := constraints/tc_top.flow.sdc
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/libraries.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+  flow/top/global_route.tcl flow/common/scan_swap.tcl flow/top/scan.tcl flow/top/scan_stitch.tcl
 TOP_FLOW_DENSITY ?= 0.55
+TOP_HOLD_MARGIN ?= 0.1
+TOP_ROUTE_ITERATIONS ?= 40
+TOP_ENV = NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=$(TOP_FLOW_SDC) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
+  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) THREADS=$(THREADS)
+TOP_VIEW_FILES := $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SLICE_VIEWS)/tc_slice_ff_n40C_1v95.lib $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: place-top
+.PHONY: place-top cts-top route-top final-top gds-top
 place-top: $(TOP)/5_place.def
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/9_final.def
+gds-top: $(TOP)/tc_top.gds
 
 $(eval $(call digest_rule,place-top,$(TOP_PLACE_SCRIPTS) $(wildcard constraints/tc_top.*.sdc)))
-$(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(call digest,place-top) $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SRAM_LIB) $(SRAM_LEF)
-	$(call layout,flow/top/place.tcl,$(TOP),place,NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=constraints/tc_top.func.sdc SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) THREADS=$(THREADS))
+$(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(call digest,place-top) $(TOP_VIEW_FILES)
+	$(call layout,flow/top/place.tcl,$(TOP),place,$(TOP_ENV))
 	cat $(TOP)/reports/place_summary.txt
+
+$(eval $(call digest_rule,cts-top,flow/top/cts.tcl flow/top/clock.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/6_cts.odb: $(TOP)/5_place.def $(call digest,cts-top)
+	$(call layout,flow/top/cts.tcl,$(TOP),cts,$(TOP_ENV))
+
+$(eval $(call digest_rule,route-top,flow/top/route.tcl flow/top/global_route.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/8_route.odb: $(TOP)/6_cts.odb $(call digest,route-top)
+	$(call layout,flow/top/route.tcl,$(TOP),route,$(TOP_ENV))
+
+$(eval $(call digest_rule,final-top,flow/top/final.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.spef &: $(TOP)/8_route.odb $(call digest,final-top)
+	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
+
+# GDS of the top with the slice's and the SRAM's layouts
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+$(TOP)/tc_top.gds: $(TOP)/9_final.def $(SLICE)/tc_slice.gds flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(SLICE_VIEWS)/tc_slice.lef,--lef $(lef)) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --gds $(SLICE)/tc_slice.gds --out $@
 
 # small picture of the placed top for the README
 .PHONY: picture-place-top
