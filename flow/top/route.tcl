@@ -1,0 +1,40 @@
+set_thread_count $::env(THREADS)
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+source $flow_dir/libraries.tcl
+read_db $results/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# global route, repair on its parasitics, and antenna diodes
+source $flow_dir/global_route.tcl
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+estimate_parasitics -global_routing
+report_checks -path_delay max -digits 3 -corner slow -group_path_count 10 > $reports/groute_setup.rpt
+report_checks -path_delay min -digits 3 -corner fast -group_path_count 10 > $reports/groute_hold.rpt
+puts "global route: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+write_db $results/7_groute.odb
+
+# detailed route, then diodes for what the router's own check still finds
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set round 0
+while {[check_antennas -report_file $reports/antenna_$round.rpt] > 0 && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  incr round
+}
+write_db $results/8_route.odb
