@@ -43,3 +43,10 @@ endef
 define scan_flush
 mkdir -p $(1) && python3 scripts/scan_flush.py --work $(1) --simulator '$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=#1 --top scan_flush_tb -f' $(2) > $(1)/flush.log 2>&1; status=$$?; cat $(1)/flush.log; exit $$status
 endef
+
+# a timing script of the project in the layout tool: script, log, environment
+define timing_script
+mkdir -p $(dir $(2))
+$(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { grep -E '^(FAIL|INCOMPLETE)' $(2); exit 1; }
+grep -E '^PASS' $(2)
+endef
