@@ -126,9 +126,10 @@ SLICE_VIEWS := $(SLICE)/views
 .PHONY: views-slice
 views-slice: $(foreach c,$(SLICE_CORNERS),$(SLICE_VIEWS)/tc_slice_$(c).lib)
 
-$(eval $(call digest_rule,views-slice,flow/slice/views.tcl constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc))
+$(eval $(call digest_rule,views-slice,flow/slice/views.tcl flow/slice/clock_window.py constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc))
 $(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def $(call digest,views-slice)
 	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	if [ $* = ss_100C_1v60 ]; then python3 flow/slice/clock_window.py $(SLICE_VIEWS)/tc_slice.lef; fi
 
 $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
 
@@ -219,3 +220,37 @@ scan-flush-bad: $(SLICE)/5_place.def
 	mkdir -p $(SCAN_FLUSH)/cut
 	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SLICE)/5_place.v > $(SCAN_FLUSH)/cut/tc_slice.v
 	! ( $(call scan_flush,$(SCAN_FLUSH)/cut,--top tc_slice --netlist $(SCAN_FLUSH)/cut/tc_slice.v --models $(KIT_MODELS) --clock core_clk --high scan_en test_mode rst_n) )
+
+# flat timing across both levels and the targets that sign-off does not
+# measure, on the sign-off runs' final netlists and extracted parasitics
+FLAT := $(BUILD)/flat
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/tc_top
+SLICE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/tc_slice
+flat_environment = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(TOP_SIGNOFF_RUN)/layout/final.v FLAT_SLICE_NETLIST=$(SLICE_SIGNOFF_RUN)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef FLAT_SLICE_SPEF=$(SLICE_SIGNOFF_RUN)/parasitics/$(1).spef
+.PHONY: flat-timing clock-targets layout-targets targets
+flat-timing: $(SRAM_LIB) $(SRAM_LEF)
+	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/func_ss_100C_1v60.log,$(call flat_environment,ss_100C_1v60,func) FLAT_REPORT=$(FLAT)/func_ss_100C_1v60.rpt)
+	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/shift_ss_100C_1v60.log,$(call flat_environment,ss_100C_1v60,shift) FLAT_REPORT=$(FLAT)/shift_ss_100C_1v60.rpt)
+	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/func_ff_n40C_1v95.log,$(call flat_environment,ff_n40C_1v95,func) FLAT_CHECKS=hold FLAT_REPORT=$(FLAT)/func_ff_n40C_1v95.rpt)
+	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/shift_ff_n40C_1v95.log,$(call flat_environment,ff_n40C_1v95,shift) FLAT_CHECKS=hold FLAT_REPORT=$(FLAT)/shift_ff_n40C_1v95.rpt)
+
+clock-targets: $(SRAM_LIB) $(SRAM_LEF)
+	$(call timing_script,scripts/clock_targets.tcl,$(FLAT)/clock_targets.log,$(call flat_environment,ss_100C_1v60,func) CLOCK_REPORT=$(FLAT)/clock_targets.rpt)
+
+layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
+	mkdir -p $(FLAT)
+	python3 scripts/layout_targets.py --slice-def $(SLICE)/9_final.def --top-def $(TOP)/9_final.def \
+	  --slice-lef $(SLICE_VIEWS)/tc_slice.lef --settings flow/slice/settings.tcl --report $(FLAT)/layout_targets.rpt
+
+targets: flat-timing clock-targets layout-targets
+
+# every level to GDS, both sign-off runs, then the project's own scripts
+.PHONY: signoff
+signoff: gds-slice views-slice
+	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(THREADS)
+	$(MAKE) gds-top
+	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(THREADS)
+	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final
+	$(MAKE) -k targets
