@@ -246,11 +246,18 @@ layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
 
 targets: flat-timing clock-targets layout-targets
 
-# every level to GDS, both sign-off runs, then the project's own scripts
+# every level to GDS, both sign-off runs, then the project's own scripts.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: gds-slice views-slice
-	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(THREADS)
-	$(MAKE) gds-top
-	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(THREADS)
-	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final
-	$(MAKE) -k targets
+signoff:
+	@failed=""; \
+	$(MAKE) gds-slice views-slice || failed="$$failed slice-layout"; \
+	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(THREADS) || failed="$$failed tc_slice"; \
+	$(MAKE) gds-top || failed="$$failed top-layout"; \
+	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(THREADS) || failed="$$failed tc_top"; \
+	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final || failed="$$failed scan_shift"; \
+	$(MAKE) flat-timing || failed="$$failed flat_timing"; \
+	$(MAKE) clock-targets || failed="$$failed clock_targets"; \
+	$(MAKE) layout-targets || failed="$$failed layout_targets"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"

@@ -49,3 +49,68 @@ router ended with 0 violations after six iterations (1,053, 422, 130, 39, 11,
 global-route parasitic estimate. The router's antenna check after detailed
 routing still reports 125 violations, which are open. Not run: extraction,
 the fast corner, the shift mode, GDS and sign-off on the routed slice.
+
+slice-4
+-------
+
+slice-4 is the slice taken from synthesis to a filled, routed database and
+GDS in saved stages (``make gds-slice views-slice``), with the slow and fast
+corners loaded in every stage from the clock tree on, so that repair sees
+hold at ff_n40C_1v95. The router's parasitic estimate put the clock 0.4 ns
+later at the fast corner than extraction, which hid 0.04 ns hold misses at
+``cfg_rdata`` in slice-3's method. The flow now reads the extracted SPEF
+back for both corners, and an ECO stage (``flow/slice/eco.tcl``) repairs
+hold on it when the worst hold slack is under 0.05 ns. In slice-4 it found
++0.119 ns and changed nothing.
+
+Two pin changes came from the top. The configuration bus moved from the east
+edge to the middle of the north edge, since four copies of it overflowed the
+plain channel by 1,357 tracks (top-4). The clock pin grew to 1.6 x 3.2 um,
+and the abstract's met4 obstruction is opened 1.0 um around it, so that the
+top can drop onto it from met5.
+
+``signoff run signoff/tc_slice.toml``, whole, gave SIGNOFF PASS (27 checks
+passed, the rest not applicable)::
+
+    PASS  slack        43 of 43 items passed
+    PASS  drc          4 of 4 items passed
+    PASS  lvs          10 of 10 items passed
+    SIGNOFF PASS tc_slice: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-3
+     - slice-4
+   * - placed setup WNS, ss
+     - +0.228 ns
+     - +0.351 ns
+   * - setup slack, sign-off, ss
+     - not run
+     - +0.503 ns
+   * - hold slack, sign-off, ff
+     - not run
+     - +0.166 ns
+   * - router violations
+     - 0
+     - 0
+   * - antenna violations
+     - 125
+     - 0
+   * - utilization, cells over core
+     - 53.3%
+     - 54.7%
+   * - clock latency, skew (sign-off)
+     - not run
+     - 2.39 ns, 0.156 ns
+   * - power, typical corner
+     - not run
+     - 5.41 mW
+   * - static IR drop
+     - not run
+     - 0.005%, fed at its met4 pins
+
+The utilization is above the 50% target but inside the 5% that the
+floorplan allows. The static drop is measured from the slice's own pins, so
+it leaves out the top's grid, which the top's run measures.

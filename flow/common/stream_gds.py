@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -13,12 +14,13 @@ parser.add_argument("--copy-pins", action="store_true", help="copy pin shapes fr
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# the technology's DEF reading rules, with our own LEF paths
+# the technology's DEF reading rules, with our own LEF paths. Relative
+# paths would count from the DEF's folder.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 
@@ -59,5 +61,8 @@ if args.copy_pins:
 unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
 for index in unused:
     layout.prune_cell(index, -1)
-layout.write(args.out)
+# no time stamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"stream: {args.out} written, top cell {top.name}")

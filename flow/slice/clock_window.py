@@ -5,8 +5,8 @@ import sys
 # The abstract blocks all of met4 over the slice, its clock pin included, so
 # the router finds no via access to that pin from met5 and runs the clock
 # across the obstruction on met4 instead. The met4 obstruction is cut into
-# four rectangles around a window 0.5 um larger than the pin on every side.
-MARGIN = 0.5
+# four rectangles around a window 1.0 um larger than the pin on every side.
+MARGIN = 1.0
 
 path = sys.argv[1]
 text = open(path).read()

@@ -29,9 +29,15 @@ foreach inst [$block getInsts] {
   set clock_box [[$inst findITerm core_clk] getBBox]
   lappend clock_rows [ord::dbu_to_microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
 }
-set met5_pitch 40.8
+# The pitch is stretched from 40.8 so that a whole number of half pitches
+# spans the two rows of clock pins, and both rows fall midway, to within the
+# 0.01 um step that keeps each half pitch on the grid.
+set clock_rows [lsort -real -unique $clock_rows]
+set row_span [expr {[lindex $clock_rows end] - [lindex $clock_rows 0]}]
+set met5_pitch [expr {round(200 * $row_span / round($row_span / 20.4)) / 100.0}]
 set met5_width 3.2
-set met5_offset [expr {fmod([lindex $clock_rows 0] + $met5_pitch / 4 - $met5_pitch / 2 + $met5_pitch, $met5_pitch)}]
+set met5_offset [expr {round(200 * fmod([lindex $clock_rows 0] + $met5_pitch / 4 - $met5_pitch / 2 + $met5_pitch, $met5_pitch)) / 200.0}]
+puts [format "pdn: met5 pitch %.4f for clock rows %s" $met5_pitch $clock_rows]
 
 # core grid: rails, met4 outside the macros, met5 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins met5

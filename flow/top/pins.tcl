@@ -36,16 +36,19 @@ proc bus_bits {block bus first last} {
   return [lsort -dictionary $names]
 }
 
-# West edge, south to north: clock and reset at the corner, the lanes of SW
-# and SE beside SW's own lane pins, fast control at the band, then the lanes
-# of NW and NE beside NW's. The far column's lanes cross the near slice on
-# met5, so they share its stretch of the edge.
+# West edge, south to north: clock and reset at the corner, the lanes of SE
+# below SW's lane pins, whence they turn into the south strip, the lanes of
+# SW beside its own lane pins, fast control at the band, then NW's and NE's
+# in the mirror order. No lane crosses a slice, so met5 over the slices is
+# left to the clock arms and the grid.
 set lane_south [expr {$slice_south + 0.26 * $slice_height - 4}]
 set lane_north [expr {$slice_north - 0.26 * $slice_height + 4}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:1-12
-set_io_pin_constraint -pin_names [concat [bus_bits $block in_lane 0 95] [bus_bits $block in_lane 288 383]] -region left:$lane_south-$band_south
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 288 383] -region left:14-$lane_south
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 0 95] -region left:$lane_south-$band_south
 set_io_pin_constraint -pin_names fast_bcr -region left:$band_south-$band_north
-set_io_pin_constraint -pin_names [concat [bus_bits $block in_lane 96 191] [bus_bits $block in_lane 192 287]] -region left:$band_north-$lane_north
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 96 191] -region left:$band_north-$lane_north
+set_io_pin_constraint -pin_names [bus_bits $block in_lane 192 287] -region left:$lane_north-[expr {$die_height - 14}]
 
 # east edge: each output lane beside the read side of its macro row
 set_io_pin_constraint -pin_names [bus_bits $block out_lane 0 63] -region right:4-[expr {$sram_south - 4}]
