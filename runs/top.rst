@@ -158,3 +158,85 @@ pins grouped by slice.
 
 Not run: the clock tree, detailed routing, the fast corner and the shift
 mode at placement.
+
+top-4
+-----
+
+top-4 took the top past placement for the first time, on the routed slice's
+views (slice-4), with the nine scan chains stitched after global placement,
+the H-tree of ``flow/top/clock.tcl``, repair at both corners, and global and
+detailed routing (``make route-top``). Three floorplan changes came first,
+each judged at global route on the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow at placement
+     - Where it was
+   * - top-3
+     - 13,487
+     - 9,794 horizontal in the band
+   * - band 140 rows (380.8 um)
+     - 4,763
+     - plain channel 1,357 (slices' configuration read data), west channel
+       1,141 (lane turns)
+   * - configuration bus on the slice's north edge, lanes beside the near
+       slice's lane pins
+     - 4,785
+     - band 1,768 and top region 2,246, mostly the unbuffered clock nets
+
+After the tree, global route overflowed by 3,085 tracks and the router fell
+from 4,643 violations to 95 and stayed there. All 95 were on the four clock
+arms, which the router ran on met4 across the slice's obstruction, since it
+found no via access to the slice's clock pin (0.8 um wide) from met5. The run
+was stopped.
+
+top-5
+-----
+
+The slice's clock pin grew to 1.6 x 3.2 um. The router ended with 9
+violations: six shorts on met5 where the far column's lanes cross the near
+slice, one metal spacing there, and a short and an open on two clock arms.
+Extraction refused the layout (RCX-0577, 11 faults), so no timing was read.
+
+top-6
+-----
+
+Three fixes went into top-6, each found in the router's report:
+
+- The far column's lanes enter below (or above) the near slice's lanes and
+  turn into the strips, so no lane crosses a slice on met5.
+- The slice abstract's met4 obstruction is opened 1.0 um around the clock
+  pin (``flow/slice/clock_window.py``). With the full obstruction the arms
+  again ran on met4 across the slices (185 of 199 violations in a trial),
+  and with 0.5 um the via pads still touched it at the south slices.
+- The met5 strap pitch is 41.19 um instead of 40.8, so that both rows of
+  slice clock pins fall midway between two straps. At 40.8 the north arms
+  shorted a VSS strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-6
+   * - placed setup WNS, TNS (ideal clocks)
+     - -0.221 ns, -0.976 ns
+   * - setup, hold after the tree (placement parasitics)
+     - +0.722 ns, +0.100 ns
+   * - global route overflow after repair
+     - 4,225 tracks
+   * - router violations by iteration
+     - 7,861, 2,232, 907, 447, 166, 11, 7, 0
+   * - antenna violations after repair
+     - 0
+   * - setup, hold on the flow's own extraction
+     - +0.690 ns, +0.105 ns
+   * - hold buffers added (tree stage, routing stage)
+     - 273, 1,947
+   * - tap spread, worst insertion (ss, placement parasitics)
+     - 0.001 ns, 5.217 ns
+
+Place, tree, routing and the final stage took about three minutes in all on
+ten to twelve threads. Not judged here: anything from sign-off, which runs on
+this database next.

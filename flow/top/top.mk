@@ -76,3 +76,9 @@ $(TOP)/tc_top.gds: $(TOP)/9_final.def $(SLICE)/tc_slice.gds flow/common/stream_g
 picture-place-top: $(TOP)/5_place.def flow/top/layout_picture.tcl
 	LAYOUT_DEF=$(TOP)/5_place.def PICTURE=doc/tc_top_placed.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/layout_picture.tcl > $(TOP)/picture.log 2>&1
+
+# small picture of the routed top for the README
+.PHONY: picture-route-top
+picture-route-top: $(TOP)/9_final.def flow/top/layout_picture.tcl
+	LAYOUT_DEF=$(TOP)/9_final.def PICTURE=doc/tc_top_routed.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/layout_picture.tcl > $(TOP)/picture.log 2>&1
