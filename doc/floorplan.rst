@@ -260,13 +260,15 @@ Power grid
    * - met5
      - horizontal
      - 3.2
-     - 40.8
-     - over the whole die, the two nets 20.4 apart
+     - 41.19
+     - over the whole die, the two nets 20.595 apart
 
 The met4 straps are placed 6.9 either side of the plain channel's axis, so
 that the channel's rows get both supplies and the H-tree's bar keeps the
 axis. The met5 straps leave each slice's clock pin between a VDD and a VSS
-strap, where the H-tree's arms arrive. A macro grid joins each slice's met4
+strap, where the H-tree's arms arrive. The pitch is stretched from 40.8 so
+that 49 half pitches span the 1,009.12 um between the two rows of clock
+pins, and both rows fall midway. A macro grid joins each slice's met4
 straps and each SRAM's met4 ring sides to the met5 straps.
 
 The chip feeds the block at both ends of every met5 strap, on the west and
@@ -281,14 +283,48 @@ kit's 15 um of a tap. Every gap between a macro and the core edge, or
 between two macros, is either zero or wider than 14 um, since shorter rows
 get no tap.
 
-Clock tree plan
----------------
+Clock tree
+----------
 
 ``core_clk`` enters at the southwest corner. A trunk runs north in the west
 channel to the band and east along the band to the plain channel's axis at
-the band's centre (690.7, 754.8). There the H branches. Its vertical bar
+the band's centre (692.53, 817.36). There the H branches. Its vertical bar
 runs on met4 along the channel's axis to the rows of the slices' clock pins,
 and its arms run on met5 over the slices to the four taps, one at each
 slice's centre. A further branch runs east along the band to the top's own
 tree, which serves the merge, the packer and the SRAM clock pins and is
 balanced to the slices' flops.
+
+``flow/top/clock.tcl`` places the trunk, H and branch buffers itself, hands
+only the leaf nets behind the branch to the tree builder, and writes the tap
+positions to ``clock_taps.txt`` in the build's reports. In top-6 the taps
+stood at the slices' clock pins as follows, with their arrival at
+ss_100C_1v60 on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - x
+     - y
+     - Arrival (ns)
+   * - u_slice0
+     - 363.86
+     - 368.56
+     - 1.863
+   * - u_slice1
+     - 363.86
+     - 1,377.68
+     - 1.863
+   * - u_slice2
+     - 1,021.20
+     - 1,377.68
+     - 1.862
+   * - u_slice3
+     - 1,021.20
+     - 368.56
+     - 1.862
+
+The slice's own tree adds 2.15 to 2.30 ns behind its tap (from its timing
+view), so the top's own flops and the SRAM clock pins are balanced to about
+5.1 ns, the mean of the slices' flops.

@@ -23,7 +23,9 @@ proc add_clock_buffer {name master x y input} {
   set y0 [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $inst setLocation $x0 $y0
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # the net must not share the buffer's name, or a parasitics file reads a
+  # pin of that buffer as a node of the net
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

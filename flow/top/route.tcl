@@ -15,6 +15,7 @@ set_dont_use $dont_use_cells
 # global route, repair on its parasitics, and antenna diodes
 source $flow_dir/global_route.tcl
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -33,7 +34,7 @@ write_db $results/7_groute.odb
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/antenna_$round.rpt] > 0 && $round < 3} {
-  repair_antennas
+  repair_antennas -ratio_margin 10
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   incr round
 }
