@@ -11,4 +11,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 set_max_transition 1.5 [current_design]
 
+# Sign-off holds clock pins to 150 ps at the typical corner, which the tree
+# builder's leaves missed (193 ps). The layout aims at 180 ps at the slow
+# corner, which is about 120 ps at the typical one.
+set_max_transition 0.18 -clock_path [all_clocks]
+
 source [file join [file dirname [info script]] tc_top.ports.sdc]

@@ -2,11 +2,14 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at ss_100C_1v60 with
-5% derates, 0.4 ns setup uncertainty, scan flops swapped in and ideal clocks
-(no tree yet), from placement parasitics. Overflow is the global router's
-total over its adjusted capacity, in tracks. Hold is the worst hold slack
-with ideal clocks, except in slice-3, which has its clock tree and the
-router's parasitic estimate. DRC is the router's own count.
+5% derates, 0.4 ns setup uncertainty and scan flops swapped in. Up to top-3
+clocks are ideal and parasitics come from placement, except in slice-3,
+which has its clock tree and the router's estimate. From slice-4 and top-4
+on, WNS and hold are sign-off's where it ran (slice-4, top-7), else the
+flow's own figure on its extraction with propagated clocks, hold at
+ff_n40C_1v95. Overflow is the global router's total over its adjusted
+capacity, in tracks, after the clock tree where there is one. DRC is the
+router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +80,47 @@ router's parasitic estimate. DRC is the router's own count.
      - 13,487
      - not run
      - 34,056 cells, 2.92 x 1.63 mm
+
+   * - slice-4
+     - slice sign-off, SIGNOFF PASS
+     - +0.503
+     - 0
+     - +0.166
+     - 0
+     - 0
+     - 16,106 cells, 54.7%
+   * - top-4
+     - top detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 3,085
+     - 95
+     - 2.92 x 1.75 mm
+   * - top-5
+     - top detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 9
+     - extraction refused
+   * - top-6
+     - top GDS, partial sign-off
+     - +0.690
+     - 0
+     - +0.105
+     - 4,225
+     - 0
+     - 31 slew misses
+   * - top-7
+     - top sign-off, whole
+     - see top.rst
+     - 0
+     - see top.rst
+     - not read
+     - 0
+     - 2.92 x 1.75 mm
 
 Records: ``slice.rst`` (slice-1 to slice-3), ``top.rst`` (top-study, top-1 to
 top-3), ``sizing.rst`` (the choice of ``TOP_K``).

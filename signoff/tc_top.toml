@@ -74,10 +74,10 @@ sources.VSS = [["met5", 2.00, 1717.54], ["met5", 2913.02, 1717.54], ["met5", 2.0
 
 # scan chains are stitched after the first global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice1/scan_in[0]" = 0, "u_slice1/scan_in[1]" = 0, "u_slice2/scan_in[0]" = 0, "u_slice2/scan_in[1]" = 0, "u_slice3/scan_in[0]" = 0, "u_slice3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the nine scan chains are stitched by location after global placement, through the slices' own chains, so the synthesized netlist has open scan inputs and tied scan outputs"
+reason = "the nine scan chains are stitched by location after global placement, through the slices' own chains, so the synthesized netlist has open scan inputs and tied scan outputs, and each slice's scan inputs come from the top's last flop of its chain instead of the port; with scan_en at 0 the slices ignore them"
 
 # the slice is hardened once and placed four times; its views come from the
 # slice's own layout (make views-slice)
@@ -87,3 +87,43 @@ lef = "build/tc_slice/views/tc_slice.lef"
 gds = "build/tc_slice/tc_slice.gds"
 lib = { slow = "build/tc_slice/views/tc_slice_ss_100C_1v60.lib", typical = "build/tc_slice/views/tc_slice_tt_025C_1v80.lib", fast = "build/tc_slice/views/tc_slice_ff_n40C_1v95.lib" }
 
+
+# the bridge: a four-phase handshake through two-flop synchronizers, and
+# address, data and direction registers that hold still while the request
+# is high, so each side captures them only after its synchronized request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_ahb.request", "u_bridge_core.acknowledge", "u_bridge_core.armed"]
+reason = "the bridge's request, acknowledge and armed flags each pass a two-flop synchronizer (tc_sync) into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_ahb.bridge_wdata", "u_bridge_ahb.bridge_write", "u_bridge_ahb.bridge_address", "u_bridge_core.bridge_rdata"]
+reason = "held from before the request rises until the acknowledge is seen, and read by the other side only in the cycle that follows its synchronized request or acknowledge"
+
+# resets: each is asserted at once and released through a synchronizer of
+# the clock that it clears
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bridge_core.u_ahb_reset_sync.q", "u_bridge_core.u_ahb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the AHB reset clears the core side's copy of it at once and is released there through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_bridge_ahb.u_core_reset_sync.q", "u_bridge_ahb.u_core_reset_sync.stage1", "u_core_reset.root", "u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-flop synchronizer on each clock, then through the registered root of the core's reset tree"
+
+# AHB inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "an AHB-Lite slave with single zero-wait transfers needs no burst or protection information, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register is wider than 10 bits, and bits that a register does not list are ignored on writes"

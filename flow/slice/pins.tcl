@@ -66,3 +66,23 @@ place_along {scan_in[1] scan_out[1]} south 0.65 0.85
 # the clock is the tap of the top's H-tree, on met4 at the centre of the
 # slice, in the gap that the power grid leaves there.
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] [expr {$die_height / 2}]] -pin_size $clock_pin_size
+
+# The slice's own met4 wires stay 1.8 um clear of the clock pin, since the
+# abstract opens the obstruction there for the top's via from met5. The
+# blockage keeps one spacing from the pin, which no wire can pass.
+set block [ord::get_db_block]
+set clock_layer [[ord::get_db_tech] findLayer $clock_pin_layer]
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clear [ord::microns_to_dbu 1.5]
+set gap [ord::microns_to_dbu 0.3]
+set x0 [expr {[$clock_box xMin] - $gap}]
+set y0 [expr {[$clock_box yMin] - $gap}]
+set x1 [expr {[$clock_box xMax] + $gap}]
+set y1 [expr {[$clock_box yMax] + $gap}]
+foreach {left bottom right top} [list \
+    [expr {$x0 - $clear}] [expr {$y0 - $clear}] [expr {$x1 + $clear}] $y0 \
+    [expr {$x0 - $clear}] $y1 [expr {$x1 + $clear}] [expr {$y1 + $clear}] \
+    [expr {$x0 - $clear}] $y0 $x0 $y1 \
+    $x1 $y0 [expr {$x1 + $clear}] $y1] {
+  odb::dbObstruction_create $block $clock_layer $left $bottom $right $top
+}

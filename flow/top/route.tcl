@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 # global route, repair on its parasitics, and antenna diodes
 source $flow_dir/global_route.tcl
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
