@@ -240,3 +240,53 @@ Three fixes went into top-6, each found in the router's report:
 Place, tree, routing and the final stage took about three minutes in all on
 ten to twelve threads. Not judged here: anything from sign-off, which runs on
 this database next.
+
+top-7
+-----
+
+top-7 added ``repair_design`` on the router's parasitics after global route
+and gave the hand-placed clock buffers' nets names of their own. It is the
+first top with a whole ``signoff run``. It ended SIGNOFF FAIL. Most failed
+checks failed only on pending rows that were left over from top-3 and had
+nothing left to fail. The real findings were these::
+
+    OPEN  structure    fail unread_input: 30 unread inputs ... hburst[0], hburst[1], hburst[2], hprot[0], hprot[1] and 25 more
+    OPEN  crossings    fail unlisted/func: 245 crossings with no [[crossing]] entry
+    OPEN  equiv        fail macros: 6 of 1068 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 7 pins over; worst antbuf32350/A 1.629 ns (at most 1.5)
+    OPEN  clocks       fail slew/func/tt_025C_1v80: 193.44 ps (at most 150), u_stream.u_merge.input_sum[40]$_DFF_PP0_/CLK; 4810 of 6865 pins over
+    OPEN  drc          fail rule/m4.2: 1 of 'm4.2 : min. m4 spacing : 0.3um' at (1020.06, 1378.70) in tc_top
+
+Its sign-off figures: setup slack +0.595 ns (shift, ss) and +0.830 ns
+(func, ss), hold +0.096 ns (ff), IR drop 0.20%, 82.2 mW with the SRAMs at
+5 mW each, clock latency 5.74 ns and skew 0.43 ns at the top's own
+registers, utilization 57.1%.
+
+The fixes that followed:
+
+- The unused AHB inputs and the bridge's handshake, data and reset
+  crossings are listed in ``signoff/tc_top.toml`` with their reasons.
+- Each slice's scan inputs, which the stitch feeds from the top's flops, are
+  held at 0 in the functional comparison. The slices ignore them while
+  ``scan_en`` is 0.
+- The slew misses sit on antenna repeaters added after routing.
+  ``repair_design`` now keeps a 20% margin on slew and capacitance (top-8).
+- Clock pins: the layout SDC aims at 180 ps at the slow corner (top-9).
+- The spacing fault was the top's via pad on met4 next to a slice wire inside
+  the abstract's opening. The slice now keeps its own met4 1.8 um clear of
+  the clock pin (top-10).
+
+The flat scripts on top-7's extracted parasitics gave setup +0.502 ns and
+hold -0.329 ns at ss in func (three ``scan_in`` ports into the first flop of
+their chains at the top), insertion 6.185 ns against 6.0, core skew 1.570 ns
+against 0.7, tap spread 0.013 ns and hold buffers 1.45% of the cell area.
+
+top-8 and top-9
+---------------
+
+top-8 (slew margins) ended with none of the flow's own slew or capacitance
+misses, setup +0.720 ns and hold +0.106 ns. top-9 added the clock pin aim and
+was run through sign-off; every check up to gate-level simulation passed,
+including clocks, electrical, structure, crossings, equiv and rtl. It was
+superseded by top-10 before its DRC ended, because the slice changed under
+it.

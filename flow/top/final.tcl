@@ -5,7 +5,7 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 source $flow_dir/libraries.tcl
-read_db $results/8_route.odb
+read_db $results/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -60,8 +60,14 @@ $(eval $(call digest_rule,route-top,flow/top/route.tcl flow/top/global_route.tcl
 $(TOP)/8_route.odb: $(TOP)/6_cts.odb $(call digest,route-top)
 	$(call layout,flow/top/route.tcl,$(TOP),route,$(TOP_ENV))
 
+# slew and capacitance misses that only extraction shows are mended on the
+# routed database
+$(eval $(call digest_rule,eco-top,flow/top/eco.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/8_eco.odb: $(TOP)/8_route.odb $(call digest,eco-top)
+	$(call layout,flow/top/eco.tcl,$(TOP),eco,$(TOP_ENV))
+
 $(eval $(call digest_rule,final-top,flow/top/final.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
-$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.spef &: $(TOP)/8_route.odb $(call digest,final-top)
+$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.spef &: $(TOP)/8_eco.odb $(call digest,final-top)
 	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
 
 # GDS of the top with the slice's and the SRAM's layouts

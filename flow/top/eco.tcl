@@ -1,0 +1,60 @@
+set_thread_count $::env(THREADS)
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+source $flow_dir/libraries.tcl
+read_db $results/8_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.1
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Slew and capacitance on extracted parasitics. Antenna repeaters and the
+# router's detours come after the last repair on the router's estimate.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/8_route.spef
+read_spef -corner slow $results/8_route.spef
+read_spef -corner fast $results/8_route.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
+puts "eco before: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# new, moved or resized cells lose the wires of their nets
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+write_db $results/8_eco.odb
