@@ -1,6 +1,10 @@
 include = "signoff/tc_top.limits.toml"
 design = "designs/tc_top.json"
 
+# the layout folder, which a trial layout can replace with -D top_build=...
+[vars]
+top_build = "build/tc_top"
+
 # the layout's copy of the SRAM's LEF gives its inputs a gate area for the
 # antenna check (flow/common/sram_views.py)
 [[macro]]
@@ -60,8 +64,8 @@ load_ff = 20
 
 [files]
 synth = "build/synth/tc_top/tc_top.v"
-def = "build/tc_top/9_final.def"
-gds = "build/tc_top/tc_top.gds"
+def = "$top_build/9_final.def"
+gds = "$top_build/tc_top.gds"
 
 [routing]
 top_layer = "met5"
