@@ -230,11 +230,15 @@ flat_environment = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) FLAT_SRAM_L
   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(TOP_SIGNOFF_RUN)/layout/final.v FLAT_SLICE_NETLIST=$(SLICE_SIGNOFF_RUN)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef FLAT_SLICE_SPEF=$(SLICE_SIGNOFF_RUN)/parasitics/$(1).spef
 .PHONY: flat-timing clock-targets layout-targets targets
-flat-timing: $(SRAM_LIB) $(SRAM_LEF)
-	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/func_ss_100C_1v60.log,$(call flat_environment,ss_100C_1v60,func) FLAT_REPORT=$(FLAT)/func_ss_100C_1v60.rpt)
-	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/shift_ss_100C_1v60.log,$(call flat_environment,ss_100C_1v60,shift) FLAT_REPORT=$(FLAT)/shift_ss_100C_1v60.rpt)
-	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/func_ff_n40C_1v95.log,$(call flat_environment,ff_n40C_1v95,func) FLAT_CHECKS=hold FLAT_REPORT=$(FLAT)/func_ff_n40C_1v95.rpt)
-	$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/shift_ff_n40C_1v95.log,$(call flat_environment,ff_n40C_1v95,shift) FLAT_CHECKS=hold FLAT_REPORT=$(FLAT)/shift_ff_n40C_1v95.rpt)
+# every mode and corner runs, and the target fails if any of them failed
+FLAT_RUNS := func_ss_100C_1v60 shift_ss_100C_1v60 func_ff_n40C_1v95 shift_ff_n40C_1v95
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).done)
+	@for run in $(FLAT_RUNS); do grep -q '^PASS' $(FLAT)/$$run.log || { echo "flat timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
+
+flat_checks = $(if $(findstring ff_,$(1)),FLAT_CHECKS=hold)
+$(FLAT)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	-$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(call flat_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) $(call flat_checks,$*) FLAT_REPORT=$(FLAT)/$*.rpt)
+	@touch $@
 
 clock-targets: $(SRAM_LIB) $(SRAM_LEF)
 	$(call timing_script,scripts/clock_targets.tcl,$(FLAT)/clock_targets.log,$(call flat_environment,ss_100C_1v60,func) CLOCK_REPORT=$(FLAT)/clock_targets.rpt)
