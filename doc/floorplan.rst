@@ -140,13 +140,17 @@ The slice's pins stand on the edges that its ports use, in R0:
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
    * - centre
      - met4
-     - ``core_clk``, placed between two supply straps
+     - ``core_clk``, 1.6 x 3.2, placed between two supply straps
 
 Output bit ``k`` of a neighbour bus sits next to input bit ``k``. Mirroring
 then puts each output opposite its partner's input, so the neighbour wires
 cross the band and the plain channel straight. With the two buses one after
 the other, every wire would instead run half a slice along the channel,
 which overflowed it.
+
+The slice keeps its own met4 1.8 um clear of the clock pin, and its
+abstract opens the met4 obstruction 1.0 um around the pin, so that the
+top's arm drops onto it from met5 by one via.
 
 Slices route met1 to met4. Their supply pins are their met4 straps (1.6 wide
 every 13.57, alternating), and the top reaches them only from met5.

@@ -386,3 +386,15 @@ synchronizer's first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
 cells behind ``tc_clock_gate``. Pipeline registers that load once per
 crossing are gated on the crossing phase, and configuration registers on
 their write strobe.
+
+Scan chain lengths follow the layout. In the stitched top, chains 0 to 7
+hold 2,413 or 2,414 flops (849 or 850 of the top's, the rest in one of the
+slice's two chains of 1,564), and chain 8 holds the 71 ``hclk`` flops.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that first took both levels through
+routing and a whole sign-off run (the top's run top-7). Every later change
+to ``rtl/`` names its reason in its commit message: a sign-off or flow
+report, a review finding, or a failing test.

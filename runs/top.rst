@@ -290,3 +290,62 @@ was run through sign-off; every check up to gate-level simulation passed,
 including clocks, electrical, structure, crossings, equiv and rtl. It was
 superseded by top-10 before its DRC ended, because the slice changed under
 it.
+
+top-10 and top-11
+-----------------
+
+top-10 took the slice with its met4 kept clear of the clock pin. Its
+sign-off found no structure, crossing, equivalence, clock or slack fault,
+but 8 slew and 2 capacitance misses that appear only after routing::
+
+    FAIL  electrical   fail slew/func/ss_100C_1v60: 8 pins over; worst u_stream.u_merge.sorted_pair[112]$_DFF_PP0_/Q 1.998 ns (at most 1.498)
+
+The run was stopped before its DRC. top-11 added an ECO stage on the routed
+database (``flow/top/eco.tcl``): extraction, ``repair_design`` with a 10%
+margin, and the touched nets rerouted (15 nets, 0 router violations). Its
+sign-off left one slew miss, ``output5158/A`` at 1.516 ns against 1.5, where
+the flow's own extraction read 1.30 ns.
+
+The flat scripts on top-11's sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-7
+     - top-11
+   * - flat setup WNS, ss, func and shift
+     - +0.502 ns
+     - +0.560 ns, +2.309 ns
+   * - flat hold WNS, ss and ff
+     - -0.329 ns (ss)
+     - -0.527 ns (ss), -0.295 ns (ff)
+   * - paths that miss hold
+     - 3
+     - 5, all from ``scan_in`` ports to the first flop of their chain
+   * - insertion, core_clk
+     - 6.185 ns
+     - 6.527 ns
+   * - core skew
+     - 1.570 ns
+     - 2.048 ns
+   * - tap spread
+     - 0.013 ns
+     - 0.030 ns
+   * - hold buffers, share of cell area
+     - 1.45%
+     - 2.49% (6.05% of the top's own)
+
+Flat setup passes in every group, and no path between the levels, or
+between slices, misses hold. The hold misses are the ``scan_in`` ports'
+budgets, which count from the mean clock arrival. Sign-off of the top alone
+takes that mean over the top's registers and passes them. Flat, the mean
+also holds the slices' 12,400 registers, which are clocked about 1 ns
+earlier, so the same budget leaves the first flop short.
+
+That 1 ns is also the skew miss. The slices' registers are clocked from 4.5
+to 4.9 ns and the top's from 5.6 to 6.5 ns. The top's tree was balanced to
+the slices on placement parasitics (5.1 ns for both), and routing made it
+about 1 ns slower, since its leaves sit in the crowded merge. The balancing
+in ``flow/top/clock.tcl`` needs to allow for that, or to be redone on the
+routed tree's arrivals, which was not done in this run.
