@@ -114,13 +114,54 @@ router's own count.
      - 0
      - 31 slew misses
    * - top-7
-     - top sign-off, whole
-     - see top.rst
+     - top sign-off, whole, SIGNOFF FAIL
+     - +0.595
      - 0
-     - see top.rst
+     - +0.096
      - not read
      - 0
-     - 2.92 x 1.75 mm
+     - 98,448 cells all levels, 57.1%
+   * - top-8
+     - top GDS
+     - +0.720
+     - 0
+     - +0.106
+     - not read
+     - 0
+     - no slew misses of its own
+   * - top-9
+     - top sign-off, stopped in DRC
+     - +0.370
+     - 0
+     - +0.087
+     - not read
+     - 0
+     - superseded
+   * - top-10
+     - top sign-off, stopped in DRC
+     - +0.398
+     - 0
+     - +0.110
+     - not read
+     - 0
+     - 8 slew misses
+   * - top-11
+     - top sign-off, whole, SIGNOFF FAIL
+     - +0.408
+     - 0
+     - +0.110
+     - not read
+     - 0
+     - 1 slew miss
+   * - top-12
+     - top sign-off, whole, SIGNOFF PASS
+     - +0.562
+     - 0
+     - +0.099
+     - not read
+     - 0
+     - 98,448 cells all levels, 57.4%
 
-Records: ``slice.rst`` (slice-1 to slice-3), ``top.rst`` (top-study, top-1 to
-top-3), ``sizing.rst`` (the choice of ``TOP_K``).
+Records: ``slice.rst`` (slice-1 to slice-4), ``top.rst`` (top-study, top-1 to
+top-12), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
+script excerpts of slice-4 and top-12 are in ``excerpts/``.

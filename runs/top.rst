@@ -349,3 +349,33 @@ the slices on placement parasitics (5.1 ns for both), and routing made it
 about 1 ns slower, since its leaves sit in the crowded merge. The balancing
 in ``flow/top/clock.tcl`` needs to allow for that, or to be redone on the
 routed tree's arrivals, which was not done in this run.
+
+top-12
+------
+
+top-12 raised the ECO's slew and capacitance margin to 20%. It rerouted 28
+nets with no router violation, and ``output5158/A`` read 1.02 ns on the
+flow's extraction (1.30 in top-11). ``signoff run signoff/tc_top.toml``,
+whole, with the slice's passing run (slice-4) as its level, gave::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS tc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup slack +0.562 ns (ss), hold +0.099 ns (ff), static IR drop
+0.21% with the met5 feed points at both die edges, 85.8 mW with the SRAMs at
+5 mW each, clock latency 6.01 ns and skew 0.62 ns over the top's own
+registers, clock slew 116 ps, utilization 57.4%. The full lines are in
+``excerpts/signoff_tc_top.txt``.
+
+The flat scripts on its parasitics still miss, as in top-11: hold -0.527 ns
+(ss) and -0.295 ns (ff) on the five ``scan_in`` ports' first flops, flat
+setup +0.092 ns (slice to top, func, ss), insertion 6.533 ns and core skew
+2.046 ns. Tap spread (0.030 ns), hold buffers (2.49%), slice utilization
+(54.7%) and the plain channels (29.90 um) pass. The report lines are in
+``excerpts/targets_top12.txt``. The ``scan_in`` budgets and the top tree's
+balance to the slices are the next work.
