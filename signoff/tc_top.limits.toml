@@ -74,3 +74,10 @@ max = 300
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: slices, SRAMs and the top's own cells at 50%
+# utilization, the merge's band at its routed size, the lane and SRAM pin
+# channels, and about 9% for pin gaps and rounding
+[[goal]]
+figure = "die_area_um2"
+max = 4400000
