@@ -40,7 +40,7 @@ SLICE_SDC_FILES := $(wildcard constraints/tc_slice.*.sdc)
 SLICE_FLOOR_SCRIPTS := flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_SCRIPTS := flow/slice/settings.tcl flow/slice/place.tcl flow/slice/checks.tcl flow/common/scan_stitch.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice eqcheck-slice early-slice check-floorplan-slice ci-slice clean-slice
+.PHONY: synth-slice floorplan-slice place-slice equivalence-slice early-slice check-floorplan-slice check-density-bad ci-slice clean-slice
 synth-slice: $(SLICE_SYNTH)/tc_slice.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/5_place.def
@@ -58,8 +58,8 @@ $(SLICE)/5_place.def: $(SLICE)/2_floorplan.odb $(call digest,place-slice)
 	$(call layout,flow/slice/place.tcl,$(SLICE),place,SLICE_SDC=$(SLICE_FLOW_SDC))
 	cat $(SLICE)/reports/place_summary.txt
 
-eqcheck-slice: $(SLICE)/5_place.def
-	$(call equivalence,$(SLICE)/eqcheck,tc_slice,$(SLICE)/5_place.odb,$(SLICE_SYNTH)/stages,$(SLICE_RTL))
+equivalence-slice: $(SLICE)/5_place.def
+	$(call equivalence,$(SLICE)/equivalence,tc_slice,$(SLICE)/5_place.odb,$(SLICE_SYNTH)/stages,$(SLICE_RTL))
 
 SLICE_SIGNOFF ?= signoff/tc_slice.toml
 
@@ -67,9 +67,16 @@ early-slice: $(SLICE)/5_place.def
 	signoff run $(SLICE_SIGNOFF) --early $< --out $(BUILD)/signoff/tc_slice.early -j $(THREADS)
 
 check-floorplan-slice: $(SLICE)/5_place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/slice/settings.tcl
+	python3 scripts/check_floorplan.py --def $< --floorplan-def $(SLICE)/2_floorplan.def --settings flow/slice/settings.tcl
 
-ci-slice: place-slice eqcheck-slice early-slice check-floorplan-slice
+# the placement density must fail on a floorplan with ten rows cut
+check-density-bad: $(SLICE)/2_floorplan.def
+	mkdir -p $(BUILD)/density_bad
+	awk '/^ROW / && ++rows <= 10 { next } { print }' $< > $(BUILD)/density_bad/2_floorplan.def
+	! python3 scripts/layout_targets.py --slice-floorplan-def $(BUILD)/density_bad/2_floorplan.def \
+	  --slice-lef $(SLICE_VIEWS)/tc_slice.lef --report $(BUILD)/density_bad/layout_targets.rpt
+
+ci-slice: place-slice equivalence-slice early-slice check-floorplan-slice
 
 clean-slice:
 	rm -rf $(SLICE_SYNTH) $(SLICE)
@@ -174,7 +181,7 @@ cts-slice: $(SLICE)/6_cts.odb
 route-slice: $(SLICE)/8_route.odb
 final-slice: $(SLICE)/9_final.def
 
-SLICE_STAGE_SCRIPTS := flow/slice/settings.tcl flow/slice/corners.tcl $(SLICE_SDC_FILES)
+SLICE_STAGE_SCRIPTS := flow/slice/settings.tcl flow/slice/corners.tcl flow/common/extraction.tcl $(SLICE_SDC_FILES)
 $(eval $(call digest_rule,cts-slice,flow/slice/cts.tcl $(SLICE_STAGE_SCRIPTS)))
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.def $(call digest,cts-slice)
 	$(call layout,flow/slice/cts.tcl,$(SLICE),cts,SLICE_SDC=$(SLICE_FLOW_SDC))
@@ -189,7 +196,7 @@ $(SLICE)/8_eco.odb: $(SLICE)/8_route.odb $(call digest,eco-slice)
 	$(call layout,flow/slice/eco.tcl,$(SLICE),eco,SLICE_SDC=$(SLICE_FLOW_SDC))
 
 $(eval $(call digest_rule,final-slice,flow/slice/final.tcl $(SLICE_STAGE_SCRIPTS)))
-$(SLICE)/9_final.def $(SLICE)/9_final.v $(SLICE)/9_final.spef &: $(SLICE)/8_eco.odb $(call digest,final-slice)
+$(SLICE)/9_final.def $(SLICE)/9_final.v $(SLICE)/9_final.ss_100C_1v60.spef &: $(SLICE)/8_eco.odb $(call digest,final-slice)
 	$(call layout,flow/slice/final.tcl,$(SLICE),final,SLICE_SDC=$(SLICE_FLOW_SDC))
 
 # GDS of the slice, its pins drawn on the routing datatype too
@@ -245,7 +252,7 @@ clock-targets: $(SRAM_LIB) $(SRAM_LEF)
 
 layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
 	mkdir -p $(FLAT)
-	python3 scripts/layout_targets.py --slice-def $(SLICE)/9_final.def --top-def $(TOP)/9_final.def \
+	python3 scripts/layout_targets.py --slice-floorplan-def $(SLICE)/2_floorplan.def --slice-def $(SLICE)/9_final.def --top-def $(TOP)/9_final.def \
 	  --slice-lef $(SLICE_VIEWS)/tc_slice.lef --settings flow/slice/settings.tcl --report $(FLAT)/layout_targets.rpt
 
 targets: flat-timing clock-targets layout-targets

@@ -59,9 +59,11 @@ def read_def(path):
     design["rows"] = [tuple(int(v) for v in row) for row in rows]
     design["components"] = []
     for item in sections(text, "COMPONENTS"):
-        match = re.match(r"- (\S+) (\S+).*?\+ (PLACED|FIXED|UNPLACED|COVER)(?: \( (-?\d+) (-?\d+) \) (\S+))?", item, re.S)
+        match = re.match(r"- (\S+) (\S+)", item)
         if match:
-            name, cell, status, x, y, orient = match.groups()
+            name, cell = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|UNPLACED|COVER)(?: \( (-?\d+) (-?\d+) \) (\S+))?", item)
+            status, x, y, orient = place.groups() if place else ("UNPLACED", None, None, None)
             design["components"].append((name, cell, status, int(x or 0), int(y or 0), orient))
     design["pins"] = []
     for item in sections(text, "PINS"):
@@ -82,32 +84,48 @@ def read_def(path):
     return design
 
 
-def check(design, settings, sizes, classes):
+def placement_density(floorplan, settings, sizes, classes):
+    units = floorplan["units"]
+    tap = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+    row_height = sizes[tap][1] * units
+    free_area = sum(r[2] * r[3] * row_height for r in floorplan["rows"]) / units ** 2
+    cell_area = 0.0
+    for name, cell, status, x, y, orient in floorplan["components"]:
+        if classes.get(cell) == "BLOCK" or cell not in sizes:
+            continue
+        if cell == tap:
+            free_area -= sizes[cell][0] * sizes[cell][1]
+        else:
+            cell_area += sizes[cell][0] * sizes[cell][1]
+    rows = len(floorplan["rows"])
+    sites = max(r[2] for r in floorplan["rows"])
+    return cell_area / free_area, float(settings["utilization_target"]) * (1 / rows + 1 / sites)
+
+
+def check(design, settings, sizes, classes, floorplan=None):
     faults = []
     units = design["units"]
     lx, ly, ux, uy = design["die"]
 
-    # utilization
+    # utilization: the placement density of the synthesized netlist at the
+    # floorplan, within what one row and one site column change it by
     if not design["rows"]:
         faults.append("no rows")
         return faults
     row_height = sizes.get("sky130_fd_sc_hd__tapvpwrvgnd_1", (0.46, 2.72))[1] * units
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[0] + r[2] * r[3] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
-    core_area = sum(r[2] * r[3] * row_height for r in design["rows"]) / units ** 2
-    cell_area = 0.0
     for name, cell, status, x, y, orient in design["components"]:
         if cell not in sizes:
             faults.append(f"{name}: cell {cell} is not in the LEF")
-            continue
-        if classes.get(cell) != "BLOCK":
-            cell_area += sizes[cell][0] * sizes[cell][1]
-    utilization = cell_area / core_area
-    target = float(settings["utilization_target"])
-    tolerance = float(settings["utilization_tolerance"])
-    print(f"utilization {utilization:.3f} (target {target:.2f} within {tolerance:.2f})")
-    if abs(utilization - target) > tolerance:
-        faults.append(f"utilization {utilization:.3f} is off the target {target:.2f} by more than {tolerance:.2f}")
+    if floorplan is None:
+        faults.append("no floorplan DEF for the placement density")
+    else:
+        density, rounding = placement_density(floorplan, settings, sizes, classes)
+        target = float(settings["utilization_target"])
+        print(f"placement density {density:.4f} (target {target:.2f} within {rounding:.4f})")
+        if abs(density - target) > rounding:
+            faults.append(f"placement density {density:.4f} is off the target {target:.2f} by more than {rounding:.4f}")
 
     # keep-outs: cells inside the core, clock pin clear of the straps
     for name, cell, status, x, y, orient in design["components"]:
@@ -229,16 +247,124 @@ def check_chains(design, chains):
     return faults
 
 
+# the top: slices and SRAM pairs by instance number, and the port sides
+TOP_MACROS = {
+    "u_slice0": "N", "u_slice1": "FS", "u_slice2": "S", "u_slice3": "FN",
+    "u_stream.u_buffer.u_sram0.u_macro": "FS", "u_stream.u_buffer.u_sram1.u_macro": "FS",
+    "u_stream.u_buffer.u_sram2.u_macro": "N", "u_stream.u_buffer.u_sram3.u_macro": "N",
+}
+TOP_PIN_SIDES = [
+    (r"(in_lane\[|fast_bcr$|core_clk$|core_rst_n$)", "west"),
+    (r"out_lane\[", "east"),
+    (r"(h\w+|scan_\w+|test_mode)(\[|$)", "south"),
+]
+TOP_LAYERS = {"li1", "met1", "met2", "met3", "met4", "met5"}
+
+
+def check_top(design, sizes, classes):
+    faults = []
+    units = design["units"]
+    lx, ly, ux, uy = design["die"]
+    boxes = {}
+    for name, cell, status, x, y, orient in design["components"]:
+        if classes.get(cell) != "BLOCK":
+            continue
+        width, height = (v * units for v in sizes[cell])
+        boxes[name] = (x, y, x + width, y + height)
+        wanted = TOP_MACROS.get(name)
+        if wanted is None:
+            faults.append(f"macro {name} has no place in the floorplan")
+        elif orient != wanted:
+            faults.append(f"macro {name} has orientation {orient}, not {wanted}")
+        if status not in ("FIXED", "FIRM", "PLACED"):
+            faults.append(f"macro {name} is not placed")
+        if not (lx <= x and x + width <= ux and ly <= y and y + height <= uy):
+            faults.append(f"macro {name} lies outside the die")
+    for missing in sorted(set(TOP_MACROS) - set(boxes)):
+        faults.append(f"macro {missing} is missing")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                faults.append(f"macros {first} and {second} overlap")
+
+    # SRAM pairs: the southern pair's write ports (north edge under FS) and
+    # the northern pair's (south edge under N) face the band's level
+    srams = [boxes[name] for name in names if "u_sram" in name]
+    slices = [boxes[name] for name in names if name.startswith("u_slice")]
+    if len(srams) == 4 and len(slices) == 4:
+        band_south = min(box[3] for box in slices)
+        band_north = max(box[1] for box in slices)
+        lower = [boxes[f"u_stream.u_buffer.u_sram{n}.u_macro"] for n in (0, 1)]
+        upper = [boxes[f"u_stream.u_buffer.u_sram{n}.u_macro"] for n in (2, 3)]
+        if max(box[3] for box in lower) > band_south or min(box[1] for box in upper) < band_north:
+            faults.append("an SRAM pair reaches into the band's level, so the band's east end is not open")
+        print(f"SRAM pairs end {max(box[3] for box in lower) / units:.2f} and begin {min(box[1] for box in upper) / units:.2f} um, "
+              f"band {band_south / units:.2f} to {band_north / units:.2f} um")
+
+    # pin sides and layers
+    lower_middle = upper_middle = None
+    if len(srams) == 4:
+        lower_middle = (lower[0][1] + lower[0][3]) / 2
+        upper_middle = (upper[0][1] + upper[0][3]) / 2
+    for name, layer, place, use in design["pins"]:
+        if use in ("POWER", "GROUND"):
+            continue
+        if place is None:
+            faults.append(f"pin {name} is not placed")
+            continue
+        x, y = place
+        distances = {"west": x - lx, "east": ux - x, "south": y - ly, "north": uy - y}
+        side = min(distances, key=distances.get)
+        expected = next((edge for pattern, edge in TOP_PIN_SIDES if re.match(pattern, name)), None)
+        if expected is None:
+            faults.append(f"pin {name} has no side in the floorplan")
+            continue
+        if side != expected or distances[side] > 1 * units:
+            faults.append(f"pin {name} is on the {side} edge, not on the {expected} edge")
+        wanted = "met3" if expected in ("west", "east") else "met2"
+        if layer != wanted:
+            faults.append(f"pin {name} is on {layer}, not on {wanted}")
+        if name == "core_clk" and y - ly > 12 * units:
+            faults.append(f"core_clk is {(y - ly) / units:.2f} um up the west edge, not at the south-west corner")
+        bit = re.match(r"out_lane\[(\d+)\]", name)
+        if bit and lower_middle is not None:
+            if int(bit.group(1)) < 64 and y > lower_middle:
+                faults.append(f"pin {name} lies above the middle of the southern SRAM pair")
+            if int(bit.group(1)) >= 64 and y < upper_middle:
+                faults.append(f"pin {name} lies below the middle of the northern SRAM pair")
+    for required in ("core_clk", "hclk", "in_lane[0]", "out_lane[127]", "scan_in[0]"):
+        if required not in {pin[0] for pin in design["pins"]}:
+            faults.append(f"pin {required} is missing")
+
+    # routing layers
+    for layer in (design["special_layers"] | design["route_layers"] | {pin[1] for pin in design["pins"] if pin[1]}) - TOP_LAYERS:
+        faults.append(f"layer {layer} is above met5")
+    return faults
+
+
 def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed slice")
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed slice, or the floorplan of the top")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--top", action="store_true", help="check the top's floorplan")
+    parser.add_argument("--lef", action="append", default=[], help="cell, SRAM and slice LEF for --top")
+    parser.add_argument("--floorplan-def", help="the floorplan, before any cell is added, for the placement density")
     arguments = parser.parse_args()
 
+    design = read_def(arguments.def_file)
+    if arguments.top:
+        sizes, classes = read_lef_sizes(arguments.lef)
+        faults = check_top(design, sizes, classes)
+        for fault in faults:
+            print(f"FAIL {fault}")
+        print("top floorplan check:", "failed" if faults else "passed")
+        return 1 if faults else 0
     settings = read_settings(arguments.settings)
     sizes, classes = read_lef_sizes([settings["cell_lef"]])
-    design = read_def(arguments.def_file)
-    faults = check(design, settings, sizes, classes)
+    floorplan = read_def(arguments.floorplan_def) if arguments.floorplan_def else None
+    faults = check(design, settings, sizes, classes, floorplan)
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check:", "failed" if faults else "passed")

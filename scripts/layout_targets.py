@@ -24,7 +24,7 @@ def readable(path, what):
     return path
 
 
-def slice_utilization(design, sizes, classes, fill_cells):
+def slice_utilization(design, sizes, classes, skipped):
     units = design["units"]
     if not design["rows"]:
         raise Missing("the slice DEF has no rows")
@@ -32,12 +32,23 @@ def slice_utilization(design, sizes, classes, fill_cells):
     core_area = sum(count * step * row_height for x, y, count, step in design["rows"]) / units ** 2
     cell_area = 0.0
     for name, cell, status, x, y, orient in design["components"]:
-        if cell in fill_cells or classes.get(cell) == "BLOCK":
+        if cell in skipped or classes.get(cell) == "BLOCK":
             continue
         if cell not in sizes:
             raise Missing(f"cell {cell} of {name} is not in the LEF")
         cell_area += sizes[cell][0] * sizes[cell][1]
     return cell_area / core_area, cell_area, core_area
+
+
+def placement_density(design, sizes, classes):
+    # the placer's measure: movable cells over the rows that the taps leave
+    tap = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+    utilization, cell_area, core_area = slice_utilization(design, sizes, classes, {tap})
+    tap_area = sum(sizes[tap][0] * sizes[tap][1] for name, cell, *rest in design["components"] if cell == tap)
+    free_area = core_area - tap_area
+    rows = len(design["rows"])
+    sites = max(count for x, y, count, step in design["rows"])
+    return cell_area / free_area, cell_area, free_area, rows, sites
 
 
 def slice_boxes(design, width, height):
@@ -114,9 +125,10 @@ def cell_area_in(design, sizes, gap):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="slice utilization and plain channel widths")
-    parser.add_argument("--slice-def", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser = argparse.ArgumentParser(description="slice placement density and plain channel widths")
+    parser.add_argument("--slice-floorplan-def", required=True)
+    parser.add_argument("--slice-def")
+    parser.add_argument("--top-def")
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--settings", default="flow/slice/settings.tcl")
     parser.add_argument("--max-channel", type=float, default=MAX_CHANNEL_UM)
@@ -147,16 +159,28 @@ def main():
         if "tc_slice" not in sizes:
             raise Missing(f"{arguments.slice_lef} has no tc_slice")
 
-        # slice utilization
-        slice_design = read_def(readable(arguments.slice_def, "slice DEF"))
-        fill_cells = set(settings["fill_cells"].split())
-        utilization, cell_area, core_area = slice_utilization(slice_design, sizes, classes, fill_cells)
+        # Slice utilization: the specification's 50% is the placement density
+        # of the synthesized netlist with its scan flops, at the floorplan.
+        # The outline is whole rows and sites, so the figure may miss the
+        # target by what one row and one site column change it by. The
+        # routed figure, with the tree and repairs, is reported beside it.
         target = float(settings["utilization_target"])
-        tolerance = float(settings["utilization_tolerance"])
-        verdict = "pass" if abs(utilization - target) <= tolerance else "FAIL"
+        floorplan = read_def(readable(arguments.slice_floorplan_def, "slice floorplan DEF"))
+        density, cell_area, free_area, rows, sites = placement_density(floorplan, sizes, classes)
+        rounding = target * (1 / rows + 1 / sites)
+        verdict = "pass" if abs(density - target) <= rounding else "FAIL"
         failed += verdict == "FAIL"
-        note(f"slice utilization {utilization:.1%} ({cell_area:.0f} of {core_area:.0f} um2), "
-             f"target {target:.0%} within {tolerance:.0%} {verdict}")
+        note(f"slice placement density {density:.2%} ({cell_area:.0f} of {free_area:.0f} um2 in {rows} rows "
+             f"of {sites} sites), target {target:.0%} within {rounding:.2%} {verdict}")
+        if arguments.slice_def:
+            slice_design = read_def(readable(arguments.slice_def, "slice DEF"))
+            fill_cells = set(settings["fill_cells"].split())
+            utilization, cell_area, core_area = slice_utilization(slice_design, sizes, classes, fill_cells)
+            note(f"slice routed utilization {utilization:.1%} ({cell_area:.0f} of {core_area:.0f} um2, "
+                 f"taps, tree and repairs included), reported only")
+        if not arguments.top_def:
+            note("FAIL layout targets" if failed else "PASS slice placement density")
+            return finish(1 if failed else 0)
 
         # channels between neighbouring slices
         top_design = read_def(readable(arguments.top_def, "top DEF"))

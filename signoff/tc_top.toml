@@ -73,8 +73,8 @@ top_layer = "met5"
 # feed points at the west and east ends of every met5 strap, as written by
 # flow/top/pdn.tcl into the build's power_sources.toml
 [power]
-sources.VDD = [["met5", 2.00, 1738.13], ["met5", 2913.02, 1738.13], ["met5", 2.00, 1696.94], ["met5", 2913.02, 1696.94], ["met5", 2.00, 1655.75], ["met5", 2913.02, 1655.75], ["met5", 2.00, 1614.56], ["met5", 2913.02, 1614.56], ["met5", 2.00, 1573.37], ["met5", 2913.02, 1573.37], ["met5", 2.00, 1532.18], ["met5", 2913.02, 1532.18], ["met5", 2.00, 1490.99], ["met5", 2913.02, 1490.99], ["met5", 2.00, 1449.80], ["met5", 2913.02, 1449.80], ["met5", 2.00, 1408.61], ["met5", 2913.02, 1408.61], ["met5", 2.00, 1367.42], ["met5", 2913.02, 1367.42], ["met5", 2.00, 1326.23], ["met5", 2913.02, 1326.23], ["met5", 2.00, 1285.04], ["met5", 2913.02, 1285.04], ["met5", 2.00, 1243.85], ["met5", 2913.02, 1243.85], ["met5", 2.00, 1202.66], ["met5", 2913.02, 1202.66], ["met5", 2.00, 1161.47], ["met5", 2913.02, 1161.47], ["met5", 2.00, 1120.28], ["met5", 2913.02, 1120.28], ["met5", 2.00, 1079.09], ["met5", 2913.02, 1079.09], ["met5", 2.00, 1037.90], ["met5", 2913.02, 1037.90], ["met5", 2.00, 996.71], ["met5", 2913.02, 996.71], ["met5", 2.00, 955.52], ["met5", 2913.02, 955.52], ["met5", 2.00, 914.33], ["met5", 2913.02, 914.33], ["met5", 2.00, 873.14], ["met5", 2913.02, 873.14], ["met5", 2.00, 831.95], ["met5", 2913.02, 831.95], ["met5", 2.00, 790.76], ["met5", 2913.02, 790.76], ["met5", 2.00, 749.57], ["met5", 2913.02, 749.57], ["met5", 2.00, 708.38], ["met5", 2913.02, 708.38], ["met5", 2.00, 667.19], ["met5", 2913.02, 667.19], ["met5", 2.00, 626.00], ["met5", 2913.02, 626.00], ["met5", 2.00, 584.81], ["met5", 2913.02, 584.81], ["met5", 2.00, 543.62], ["met5", 2913.02, 543.62], ["met5", 2.00, 502.43], ["met5", 2913.02, 502.43], ["met5", 2.00, 461.24], ["met5", 2913.02, 461.24], ["met5", 2.00, 420.05], ["met5", 2913.02, 420.05], ["met5", 2.00, 378.86], ["met5", 2913.02, 378.86], ["met5", 2.00, 337.67], ["met5", 2913.02, 337.67], ["met5", 2.00, 296.48], ["met5", 2913.02, 296.48], ["met5", 2.00, 255.29], ["met5", 2913.02, 255.29], ["met5", 2.00, 214.10], ["met5", 2913.02, 214.10], ["met5", 2.00, 172.91], ["met5", 2913.02, 172.91], ["met5", 2.00, 131.72], ["met5", 2913.02, 131.72], ["met5", 2.00, 90.53], ["met5", 2913.02, 90.53], ["met5", 2.00, 49.34], ["met5", 2913.02, 49.34]]
-sources.VSS = [["met5", 2.00, 1717.54], ["met5", 2913.02, 1717.54], ["met5", 2.00, 1676.35], ["met5", 2913.02, 1676.35], ["met5", 2.00, 1635.15], ["met5", 2913.02, 1635.15], ["met5", 2.00, 1593.96], ["met5", 2913.02, 1593.96], ["met5", 2.00, 1552.78], ["met5", 2913.02, 1552.78], ["met5", 2.00, 1511.59], ["met5", 2913.02, 1511.59], ["met5", 2.00, 1470.39], ["met5", 2913.02, 1470.39], ["met5", 2.00, 1429.20], ["met5", 2913.02, 1429.20], ["met5", 2.00, 1388.02], ["met5", 2913.02, 1388.02], ["met5", 2.00, 1346.83], ["met5", 2913.02, 1346.83], ["met5", 2.00, 1305.63], ["met5", 2913.02, 1305.63], ["met5", 2.00, 1264.44], ["met5", 2913.02, 1264.44], ["met5", 2.00, 1223.26], ["met5", 2913.02, 1223.26], ["met5", 2.00, 1182.07], ["met5", 2913.02, 1182.07], ["met5", 2.00, 1140.88], ["met5", 2913.02, 1140.88], ["met5", 2.00, 1099.68], ["met5", 2913.02, 1099.68], ["met5", 2.00, 1058.49], ["met5", 2913.02, 1058.49], ["met5", 2.00, 1017.30], ["met5", 2913.02, 1017.30], ["met5", 2.00, 976.12], ["met5", 2913.02, 976.12], ["met5", 2.00, 934.92], ["met5", 2913.02, 934.92], ["met5", 2.00, 893.74], ["met5", 2913.02, 893.74], ["met5", 2.00, 852.54], ["met5", 2913.02, 852.54], ["met5", 2.00, 811.36], ["met5", 2913.02, 811.36], ["met5", 2.00, 770.16], ["met5", 2913.02, 770.16], ["met5", 2.00, 728.98], ["met5", 2913.02, 728.98], ["met5", 2.00, 687.78], ["met5", 2913.02, 687.78], ["met5", 2.00, 646.60], ["met5", 2913.02, 646.60], ["met5", 2.00, 605.40], ["met5", 2913.02, 605.40], ["met5", 2.00, 564.22], ["met5", 2913.02, 564.22], ["met5", 2.00, 523.02], ["met5", 2913.02, 523.02], ["met5", 2.00, 481.83], ["met5", 2913.02, 481.83], ["met5", 2.00, 440.64], ["met5", 2913.02, 440.64], ["met5", 2.00, 399.45], ["met5", 2913.02, 399.45], ["met5", 2.00, 358.26], ["met5", 2913.02, 358.26], ["met5", 2.00, 317.07], ["met5", 2913.02, 317.07], ["met5", 2.00, 275.88], ["met5", 2913.02, 275.88], ["met5", 2.00, 234.69], ["met5", 2913.02, 234.69], ["met5", 2.00, 193.50], ["met5", 2913.02, 193.50], ["met5", 2.00, 152.31], ["met5", 2913.02, 152.31], ["met5", 2.00, 111.12], ["met5", 2913.02, 111.12], ["met5", 2.00, 69.94], ["met5", 2913.02, 69.94], ["met5", 2.00, 28.75], ["met5", 2913.02, 28.75]]
+sources.VDD = [["met5", 2.00, 1738.13], ["met5", 2453.02, 1738.13], ["met5", 2.00, 1696.94], ["met5", 2453.02, 1696.94], ["met5", 2.00, 1655.75], ["met5", 2453.02, 1655.75], ["met5", 2.00, 1614.56], ["met5", 2453.02, 1614.56], ["met5", 2.00, 1573.37], ["met5", 2453.02, 1573.37], ["met5", 2.00, 1532.18], ["met5", 2453.02, 1532.18], ["met5", 2.00, 1490.99], ["met5", 2453.02, 1490.99], ["met5", 2.00, 1449.80], ["met5", 2453.02, 1449.80], ["met5", 2.00, 1408.61], ["met5", 2453.02, 1408.61], ["met5", 2.00, 1367.42], ["met5", 2453.02, 1367.42], ["met5", 2.00, 1326.23], ["met5", 2453.02, 1326.23], ["met5", 2.00, 1285.04], ["met5", 2453.02, 1285.04], ["met5", 2.00, 1243.85], ["met5", 2453.02, 1243.85], ["met5", 2.00, 1202.66], ["met5", 2453.02, 1202.66], ["met5", 2.00, 1161.47], ["met5", 2453.02, 1161.47], ["met5", 2.00, 1120.28], ["met5", 2453.02, 1120.28], ["met5", 2.00, 1079.09], ["met5", 2453.02, 1079.09], ["met5", 2.00, 1037.90], ["met5", 2453.02, 1037.90], ["met5", 2.00, 996.71], ["met5", 2453.02, 996.71], ["met5", 2.00, 955.52], ["met5", 2453.02, 955.52], ["met5", 2.00, 914.33], ["met5", 2453.02, 914.33], ["met5", 2.00, 873.14], ["met5", 2453.02, 873.14], ["met5", 2.00, 831.95], ["met5", 2453.02, 831.95], ["met5", 2.00, 790.76], ["met5", 2453.02, 790.76], ["met5", 2.00, 749.57], ["met5", 2453.02, 749.57], ["met5", 2.00, 708.38], ["met5", 2453.02, 708.38], ["met5", 2.00, 667.19], ["met5", 2453.02, 667.19], ["met5", 2.00, 626.00], ["met5", 2453.02, 626.00], ["met5", 2.00, 584.81], ["met5", 2453.02, 584.81], ["met5", 2.00, 543.62], ["met5", 2453.02, 543.62], ["met5", 2.00, 502.43], ["met5", 2453.02, 502.43], ["met5", 2.00, 461.24], ["met5", 2453.02, 461.24], ["met5", 2.00, 420.05], ["met5", 2453.02, 420.05], ["met5", 2.00, 378.86], ["met5", 2453.02, 378.86], ["met5", 2.00, 337.67], ["met5", 2453.02, 337.67], ["met5", 2.00, 296.48], ["met5", 2453.02, 296.48], ["met5", 2.00, 255.29], ["met5", 2453.02, 255.29], ["met5", 2.00, 214.10], ["met5", 2453.02, 214.10], ["met5", 2.00, 172.91], ["met5", 2453.02, 172.91], ["met5", 2.00, 131.72], ["met5", 2453.02, 131.72], ["met5", 2.00, 90.53], ["met5", 2453.02, 90.53], ["met5", 2.00, 49.34], ["met5", 2453.02, 49.34]]
+sources.VSS = [["met5", 2.00, 1717.54], ["met5", 2453.02, 1717.54], ["met5", 2.00, 1676.35], ["met5", 2453.02, 1676.35], ["met5", 2.00, 1635.15], ["met5", 2453.02, 1635.15], ["met5", 2.00, 1593.96], ["met5", 2453.02, 1593.96], ["met5", 2.00, 1552.78], ["met5", 2453.02, 1552.78], ["met5", 2.00, 1511.59], ["met5", 2453.02, 1511.59], ["met5", 2.00, 1470.39], ["met5", 2453.02, 1470.39], ["met5", 2.00, 1429.20], ["met5", 2453.02, 1429.20], ["met5", 2.00, 1388.02], ["met5", 2453.02, 1388.02], ["met5", 2.00, 1346.83], ["met5", 2453.02, 1346.83], ["met5", 2.00, 1305.63], ["met5", 2453.02, 1305.63], ["met5", 2.00, 1264.44], ["met5", 2453.02, 1264.44], ["met5", 2.00, 1223.26], ["met5", 2453.02, 1223.26], ["met5", 2.00, 1182.07], ["met5", 2453.02, 1182.07], ["met5", 2.00, 1140.88], ["met5", 2453.02, 1140.88], ["met5", 2.00, 1099.68], ["met5", 2453.02, 1099.68], ["met5", 2.00, 1058.49], ["met5", 2453.02, 1058.49], ["met5", 2.00, 1017.30], ["met5", 2453.02, 1017.30], ["met5", 2.00, 976.12], ["met5", 2453.02, 976.12], ["met5", 2.00, 934.92], ["met5", 2453.02, 934.92], ["met5", 2.00, 893.74], ["met5", 2453.02, 893.74], ["met5", 2.00, 852.54], ["met5", 2453.02, 852.54], ["met5", 2.00, 811.36], ["met5", 2453.02, 811.36], ["met5", 2.00, 770.16], ["met5", 2453.02, 770.16], ["met5", 2.00, 728.98], ["met5", 2453.02, 728.98], ["met5", 2.00, 687.78], ["met5", 2453.02, 687.78], ["met5", 2.00, 646.60], ["met5", 2453.02, 646.60], ["met5", 2.00, 605.40], ["met5", 2453.02, 605.40], ["met5", 2.00, 564.22], ["met5", 2453.02, 564.22], ["met5", 2.00, 523.02], ["met5", 2453.02, 523.02], ["met5", 2.00, 481.83], ["met5", 2453.02, 481.83], ["met5", 2.00, 440.64], ["met5", 2453.02, 440.64], ["met5", 2.00, 399.45], ["met5", 2453.02, 399.45], ["met5", 2.00, 358.26], ["met5", 2453.02, 358.26], ["met5", 2.00, 317.07], ["met5", 2453.02, 317.07], ["met5", 2.00, 275.88], ["met5", 2453.02, 275.88], ["met5", 2.00, 234.69], ["met5", 2453.02, 234.69], ["met5", 2.00, 193.50], ["met5", 2453.02, 193.50], ["met5", 2.00, 152.31], ["met5", 2453.02, 152.31], ["met5", 2.00, 111.12], ["met5", 2453.02, 111.12], ["met5", 2.00, 69.94], ["met5", 2453.02, 69.94], ["met5", 2.00, 28.75], ["met5", 2453.02, 28.75]]
 
 # scan chains are stitched after the first global placement
 [[inserted]]

@@ -17,13 +17,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# hold on extracted parasitics, read back one file for both corners. The
-# router's estimate puts the clock's arrival 0.4 ns later at the fast corner
-# than extraction does, which can hide hold misses at the output ports.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/8_route.spef
-read_spef -corner slow $results/8_route.spef
-read_spef -corner fast $results/8_route.spef
+# Hold on extracted parasitics. The router's estimate puts the clock's
+# arrival 0.4 ns later at the fast corner than extraction does, which can
+# hide hold misses at the output ports.
+source flow/common/extraction.tcl
+extract_corners $results/8_route
 report_checks -path_delay min -digits 3 -corner fast > $reports/eco_hold_before.rpt
 set hold_before [sta::worst_slack -min]
 puts "eco before: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f $hold_before]"
@@ -65,8 +63,5 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1
 write_db $results/8_eco.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/8_eco.spef
-read_spef -corner slow $results/8_eco.spef
-read_spef -corner fast $results/8_eco.spef
+extract_corners $results/8_eco
 puts "eco after: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"

@@ -15,7 +15,6 @@ set core_rows 229
 set core_margin_x 2.30
 set core_margin_y 2.72
 set utilization_target 0.50
-set utilization_tolerance 0.05
 
 # routing
 set min_routing_layer met1

@@ -12,7 +12,7 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 read_db $results/$stage.odb
 
 # the routed slice gives its tree's latency and its extracted wires
-set routed [file exists $results/$stage.spef]
+set routed [file exists $results/$stage.$corner.spef]
 if {$routed} {
   set ::clock_tree_built 1
 }
@@ -20,7 +20,7 @@ read_sdc constraints/tc_slice.views.sdc
 source $platform_dir/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $results/$stage.spef
+  read_spef $results/$stage.$corner.spef
 } else {
   estimate_parasitics -placement
 }

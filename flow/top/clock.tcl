@@ -72,22 +72,6 @@ proc clock_nets_below {net} {
   return $nets
 }
 
-# rising-edge arrival over pins, early or late: least, most and mean
-proc arrival_range {pins edge} {
-  set times [lmap pin $pins { get_property $pin arrival_${edge}_rise }]
-  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# value of a one-axis Liberty table at x, held flat beyond its ends
-proc table_value {index values x} {
-  if {$x <= [lindex $index 0]} { return [lindex $values 0] }
-  foreach x0 [lrange $index 0 end-1] x1 [lrange $index 1 end] y0 [lrange $values 0 end-1] y1 [lrange $values 1 end] {
-    if {$x <= $x1} { return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}] }
-  }
-  return [lindex $values end]
-}
-
 # slices, their taps and the H's centre
 set slices {}
 foreach inst [$block getInsts] {
@@ -162,6 +146,29 @@ foreach iterm [$top_net getITerms] {
 }
 odb::dbNet_destroy $top_net
 
+# Each clock gate moves to the centre of the registers that it drives. The
+# placer leaves the gates beside their enable logic, up to 700 um from
+# their registers, and the tree below a gate then needs repeaters to reach
+# them before it can branch.
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu [expr {$x_sum / $count}]] - [$master getWidth] / 2}] \
+    [expr {[ord::microns_to_dbu [expr {$y_sum / $count}]] - [$master getHeight] / 2}]
+}
+
 global_connect
 detailed_placement
 set hand_built {}
@@ -182,126 +189,16 @@ foreach root [list $branch_net [[$block findBTerm hclk] getNet]] {
   clock_tree_synthesis -clk_nets [$root getName] {*}$tree_options
 }
 set_propagated_clock [all_clocks]
+
+# The balance reads estimates that foretell extraction by the slow corner's
+# rules. The platform's wire values read the top's tree 0.7 ns early
+# against sign-off, these rules 0.3 ns.
+source $flow_dir/clock_balance.tcl
+set_extraction_rules_file [dict get $extraction_rules ss_100C_1v60]
+set_cut_resistances
 estimate_parasitics -placement
-
-# The slice's view gives the nominal insertion from its pin to its earliest
-# and latest register by the slew at the pin. Those figures are scaled by
-# the derates that the tap path sees, to compare with late arrivals here.
-set tap_pins [get_pins [lmap inst $slices { string cat [$inst getName] /core_clk }]]
-set tap_slew [tcl::mathfunc::max {*}[lmap pin $tap_pins { get_property $pin slew_max_rise }]]
-set liberty [open $::env(SLICE_LIB)]
-set text [read $liberty]
-close $liberty
-set clock_pin [string first {pin("core_clk")} $text]
-foreach kind {min max} {
-  set pattern [string cat "${kind}_clock_tree_path;" {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)}]
-  if {![regexp -start $clock_pin $pattern $text -> template values]} {
-    error "clock: the slice view has no $kind clock tree path"
-  }
-  set index 0
-  if {$template ne "scalar"} {
-    regexp [string cat {lu_table_template\(} $template {\)[^\}]*index_1\("([^"]+)}] $text -> index
-  }
-  set slice_$kind [table_value [split $index ,] [split $values ,] $tap_slew]
-}
-if {$slice_max <= 0} { error "clock: the slice view has no clock tree latency, so it was not written after its tree" }
-lassign [arrival_range $tap_pins min] - - tap_early
-lassign [arrival_range $tap_pins max] - - tap_late
-set late_scale [expr {2 * $tap_late / ($tap_early + $tap_late)}]
-set early_scale [expr {2 * $tap_early / ($tap_early + $tap_late)}]
-
-# delay cells ahead of the branch's root, coarse then fine, as long as the
-# top's mean late arrival stays short of the slices' registers' mean
-set core_pins {}
-set sram_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set master [get_property [get_property $pin instance] ref_name]
-  if {$master eq "tc_slice"} continue
-  if {[string match sky130_sram_* $master]} { lappend sram_pins $pin } else { lappend core_pins $pin }
-}
-set top_pins [concat $core_pins $sram_pins]
-set target [expr {$tap_late + $late_scale * ($slice_min + $slice_max) / 2}]
-set root_input [get_pins clock_branch_root/A]
-lassign [box_centre [[$block findInst clock_branch_root] getBBox]] root_x root_y
-set delay_cells {}
-unset_dont_touch clock_branch_root
-set short [expr {$target - [lindex [arrival_range $top_pins max] 2]}]
-foreach delay_buffer {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2} {
-  while {$short > 0} {
-    set name clock_delay_[llength $delay_cells]
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_buffer -load_pins $root_input \
-      -location [list $root_x $root_y] -buffer_name $name -net_name $name]]
-    estimate_parasitics -placement
-    set next [expr {$target - [lindex [arrival_range $top_pins max] 2]}]
-    if {$next >= 0} {
-      lappend delay_cells [$inst getName]
-      set short $next
-      continue
-    }
-
-    # this cell overshoots, so it is taken out
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} { $iterm disconnect; $iterm connect $input }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    break
-  }
-}
-
-# the root's size gives the last step, finer than any delay cell
-set root [$block findInst clock_branch_root]
-set best [list [expr {abs($short)}] $clock_buffer]
-foreach size {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4} {
-  $root swapMaster [$db findMaster $size]
-  estimate_parasitics -placement
-  set next [expr {abs($target - [lindex [arrival_range $top_pins max] 2])}]
-  if {$next < [lindex $best 0]} { set best [list $next $size] }
-}
-$root swapMaster [$db findMaster [lindex $best 1]]
-set_dont_touch [concat clock_branch_root $delay_cells]
+balance_clock {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
-
-# taps and insertion, flat with the slices' own trees
-lassign [arrival_range $tap_pins max] tap_first tap_last
-lassign [arrival_range $tap_pins min] tap_first_early
-lassign [arrival_range $core_pins max] core_first core_last core_mean
-lassign [arrival_range $core_pins min] core_early
-lassign [arrival_range $sram_pins max] sram_first sram_last sram_mean
-lassign [arrival_range $sram_pins min] sram_early
-set slice_first [expr {$tap_first + $late_scale * $slice_min}]
-set slice_last [expr {$tap_last + $late_scale * $slice_max}]
-set slice_early [expr {$tap_first_early + $early_scale * $slice_min}]
-set flat_first [expr {min($slice_first, $core_first, $sram_first)}]
-set flat_last [expr {max($slice_last, $core_last, $sram_last)}]
-set flat_early [expr {min($slice_early, $core_early, $sram_early)}]
-set hclk_pins [all_registers -clock hclk -clock_pins]
-lassign [arrival_range $hclk_pins max] hclk_first hclk_last
-
-set taps_file [open $reports/clock_taps.txt w]
-puts $taps_file "# core_clk taps: slice, pin centre (um), late arrival at ss_100C_1v60 (ns)"
-foreach tap $taps pin $tap_pins {
-  lassign $tap name x y
-  puts $taps_file [format "%s %.2f %.2f %.3f" $name $x $y [get_property $pin arrival_max_rise]]
-}
-puts $taps_file ""
-puts $taps_file "# rising edge from the core_clk port at ss_100C_1v60 with the derates (ns):"
-puts $taps_file "# late first and last, and the earliest early arrival"
-puts $taps_file [format "tap_spread %.3f" [expr {$tap_last - $tap_first}]]
-puts $taps_file [format "tap_slew %.3f" $tap_slew]
-puts $taps_file [format "slice_view_insertion %.3f %.3f" $slice_min $slice_max]
-puts $taps_file [format "slice_registers %.3f %.3f early %.3f" $slice_first $slice_last $slice_early]
-puts $taps_file [format "top_registers %.3f %.3f early %.3f mean %.3f" $core_first $core_last $core_early $core_mean]
-puts $taps_file [format "sram_clock_pins %.3f %.3f early %.3f mean %.3f" $sram_first $sram_last $sram_early $sram_mean]
-puts $taps_file [format "balance_target %.3f" $target]
-puts $taps_file [format "insertion_max %.3f" $flat_last]
-puts $taps_file [format "core_spread_late %.3f" [expr {$flat_last - $flat_first}]]
-puts $taps_file [format "core_spread_early_late %.3f" [expr {$flat_last - $flat_early}]]
-puts $taps_file [format "hclk_registers %.3f %.3f" $hclk_first $hclk_last]
-puts $taps_file "delay_cells [llength $delay_cells], branch root [lindex $best 1]"
-puts $taps_file "clock_cells_added [expr {[llength [$block getInsts]] - $instances_before}]"
-close $taps_file
+write_clock_report $reports/clock_taps.txt $instances_before
+source $platform/setRC.tcl

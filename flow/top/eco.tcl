@@ -20,10 +20,8 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Slew and capacitance on extracted parasitics. Antenna repeaters and the
 # router's detours come after the last repair on the router's estimate.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/8_route.spef
-read_spef -corner slow $results/8_route.spef
-read_spef -corner fast $results/8_route.spef
+source flow/common/extraction.tcl
+extract_corners $results/8_route
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 puts "eco before: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 
@@ -32,6 +30,24 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The clock is balanced again on the routed tree. Extraction gives the
+# offset between the top and the slices, and the cells that mend it are
+# chosen on estimates, which the edits move as much as they move the
+# extracted figures.
+source $flow_dir/clock_balance.tcl
+set routed_offset [clock_offset]
+set_extraction_rules_file [dict get $extraction_rules ss_100C_1v60]
+estimate_parasitics -placement
+set balance_aim [expr {[clock_offset] - $routed_offset}]
+puts [format "eco: routed clock offset %.3f ns, estimated %.3f ns" $routed_offset [expr {$routed_offset + $balance_aim}]]
+if {abs($routed_offset) > $::env(CLOCK_BALANCE_STEP)} {
+  balance_clock {estimate_parasitics -placement}
+}
+set balance_aim 0.0
+source $platform/setRC.tcl
+read_spef -corner slow $results/8_route.ss_100C_1v60.spef
+read_spef -corner fast $results/8_route.ff_n40C_1v95.spef
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20

@@ -19,11 +19,9 @@ write_db $results/9_final.odb
 write_def $results/9_final.def
 write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $results/9_final.v
 
-# extracted parasitics, read back for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/9_final.spef
-read_spef -corner slow $results/9_final.spef
-read_spef -corner fast $results/9_final.spef
+# extracted parasitics, one file a corner
+source flow/common/extraction.tcl
+extract_corners $results/9_final
 report_checks -path_delay max -digits 3 -corner slow -group_path_count 10 > $reports/final_setup.rpt
 report_checks -path_delay min -digits 3 -corner fast -group_path_count 10 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -6,10 +6,10 @@ set west_channel 50.14
 set strip 54.4
 set band 380.8
 set plain_channel 29.9
-set top_region 520.24
-set write_channel 70.0
-set sram_gap 60.0
-set east_strip 40.0
+set corridor 60.26
+set read_strip 40.8
+set sram_gap 60.26
+set east_strip 40.02
 set site 0.46
 set row 2.72
 
@@ -22,8 +22,8 @@ set sram_master [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# die
-set die_width [expr {$west_channel + 2 * $slice_width + $plain_channel + $top_region \
+# die: the slice block, the corridor, the SRAM group and the east strip
+set die_width [expr {$west_channel + 2 * $slice_width + $plain_channel + $corridor \
                      + 2 * $sram_width + $sram_gap + $east_strip}]
 set die_width [expr {ceil($die_width / $site - 1e-6) * $site}]
 set die_height [expr {2 * $strip + 2 * $slice_height + $band}]
@@ -58,17 +58,19 @@ foreach inst [$block getInsts] {
 }
 if {[llength $slices] != 4} { error "found [llength $slices] slices" }
 
-# SRAM group at the east end: lower row MX and upper row R0, so that both
-# rows' write ports face the write channel on the band's axis.
-set west_column [expr {floor(($die_width - $east_strip - 2 * $sram_width - $sram_gap) / $site) * $site}]
-set east_column [expr {ceil(($west_column + $sram_width + $sram_gap) / $site) * $site}]
-set band_axis [expr {$strip + $slice_height + $band / 2}]
+# SRAMs in two pairs, one in the north-east and one in the south-east
+# corner, so that the band's east end opens onto the top region between
+# them. Both pairs turn their write ports towards the top region (the
+# northern pair R0, the southern MX) and read into a strip along the die's
+# edge.
+set east_column [expr {floor(($die_width - $east_strip - $sram_width) / $site) * $site}]
+set west_column [expr {floor(($east_column - $sram_gap - $sram_width) / $site) * $site}]
 
 # Each macro's top edge sits 0.8 um above a line of the 6.9 um routing
 # grid, where the column routes. Offsets of 2.5 um and more overflowed.
 set grid 6.9
-set lower_top [expr {floor(($band_axis - $write_channel / 2 - 0.8) / $grid) * $grid + 0.8}]
-set upper_top [expr {ceil(($band_axis + $write_channel / 2 + $sram_height - 0.8) / $grid) * $grid + 0.8}]
+set upper_top [expr {floor(($die_height - $read_strip - 0.8) / $grid) * $grid + 0.8}]
+set lower_top [expr {ceil(($read_strip + $sram_height - 0.8) / $grid) * $grid + 0.8}]
 set lower_y [expr {$lower_top - $sram_height}]
 set upper_y [expr {$upper_top - $sram_height}]
 set sram_places [dict create \
@@ -92,10 +94,10 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x 2 -halo_width_y 2
 
 # Soft blockages keep logic out of the routing channels, whose mouths
-# overflowed once the placer filled them. Buffers may still go there.
+# overflowed once the placer filled them. Buffers may still go there. The
+# read strips are left open for the read capture.
 set slice_east [expr {$east_x + $slice_width}]
 set plain_west [expr {$west_channel + $slice_width}]
-set sram_west $west_column
 set sram_east [expr {$east_column + $sram_width}]
 set channels [list \
   [list 0 0 $west_channel $die_height] \
@@ -103,13 +105,18 @@ set channels [list \
   [list $west_channel [expr {$die_height - $strip}] $slice_east $die_height] \
   [list $plain_west $strip [expr {$plain_west + $plain_channel}] [expr {$strip + $slice_height}]] \
   [list $plain_west $north_y [expr {$plain_west + $plain_channel}] [expr {$north_y + $slice_height}]] \
-  [list $sram_west $lower_top $sram_east $upper_y] \
-  [list [expr {$west_column + $sram_width}] $lower_y $east_column $upper_top]]
+  [list $slice_east 0 $west_column $lower_top] \
+  [list $slice_east $upper_y $west_column $die_height] \
+  [list [expr {$west_column + $sram_width}] $lower_y $east_column $lower_top] \
+  [list [expr {$west_column + $sram_width}] $upper_y $east_column $upper_top] \
+  [list $sram_east 0 $die_width $lower_top] \
+  [list $sram_east $upper_y $die_width $die_height]]
 foreach channel $channels {
   lassign [lmap value $channel { ord::microns_to_dbu $value }] x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
 
-puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, SRAM rows at %.2f and %.2f um, write channel %.2f um" \
-  $die_width $die_height $slice_width $slice_height $lower_y $upper_y [expr {$upper_y - $lower_top}]]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2), slices %.2f x %.2f um, SRAM columns at %.2f and %.2f um, pairs at %.2f and %.2f um, top region %.2f um high, read strips %.2f and %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $slice_width $slice_height $west_column $east_column \
+  $lower_y $upper_y [expr {$upper_y - $lower_top}] $lower_y [expr {$die_height - $upper_top}]]

@@ -21,7 +21,6 @@ set slice_east [tcl::mathfunc::max {*}[lmap box $slice_boxes { lindex $box 2 }]]
 set slice_height [expr {[lindex $slice_boxes 0 3] - [lindex $slice_boxes 0 1]}]
 set band_south [expr {$slice_south + $slice_height}]
 set band_north [expr {$slice_north - $slice_height}]
-set sram_west [tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 0 }]]
 set sram_south [tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 1 }]]
 set sram_north [tcl::mathfunc::max {*}[lmap box $sram_boxes { lindex $box 3 }]]
 
@@ -50,9 +49,11 @@ set_io_pin_constraint -pin_names fast_bcr -region left:$band_south-$band_north
 set_io_pin_constraint -pin_names [bus_bits $block in_lane 96 191] -region left:$band_north-$lane_north
 set_io_pin_constraint -pin_names [bus_bits $block in_lane 192 287] -region left:$lane_north-[expr {$die_height - 14}]
 
-# east edge: each output lane beside the read side of its macro row
-set_io_pin_constraint -pin_names [bus_bits $block out_lane 0 63] -region right:4-[expr {$sram_south - 4}]
-set_io_pin_constraint -pin_names [bus_bits $block out_lane 64 127] -region right:[expr {$sram_north + 4}]-[expr {$die_height - 4}]
+# East edge: each pair's output lanes beside the read strip into which that
+# pair reads, along the pair's outer half
+set sram_height [expr {[lindex $sram_boxes 0 3] - [lindex $sram_boxes 0 1]}]
+set_io_pin_constraint -pin_names [bus_bits $block out_lane 0 63] -region right:4-[expr {$sram_south + $sram_height / 2}]
+set_io_pin_constraint -pin_names [bus_bits $block out_lane 64 127] -region right:[expr {$sram_north - $sram_height / 2}]-[expr {$die_height - 4}]
 
 # south edge under the top region: AHB, then scan
 set ahb_ports {}
@@ -63,8 +64,8 @@ set scan_ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(scan_|test_mode)} [$bterm getName]]} { lappend scan_ports [$bterm getName] }
 }
-set top_middle [expr {($slice_east + $sram_west) / 2}]
+set top_middle [expr {($slice_east + $die_width) / 2}]
 set_io_pin_constraint -pin_names [lsort -dictionary $ahb_ports] -region bottom:[expr {$slice_east + 10}]-$top_middle
-set_io_pin_constraint -pin_names [lsort -dictionary $scan_ports] -region bottom:$top_middle-[expr {$sram_west - 10}]
+set_io_pin_constraint -pin_names [lsort -dictionary $scan_ports] -region bottom:$top_middle-[expr {$die_width - 10}]
 
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks

@@ -35,12 +35,15 @@ TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/libraries.tcl flow/top/floorpla
 TOP_FLOW_DENSITY ?= 0.55
 TOP_HOLD_MARGIN ?= 0.1
 TOP_ROUTE_ITERATIONS ?= 40
+# the routed clock is balanced again when the top and the slices differ by
+# more than the finest delay step
+TOP_CLOCK_BALANCE_STEP ?= 0.1
 TOP_ENV = NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=$(TOP_FLOW_SDC) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
   SLICE_VIEWS=$(SLICE_VIEWS) SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) THREADS=$(THREADS)
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) CLOCK_BALANCE_STEP=$(TOP_CLOCK_BALANCE_STEP) THREADS=$(THREADS)
 TOP_VIEW_FILES := $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SLICE_VIEWS)/tc_slice_ff_n40C_1v95.lib $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: place-top cts-top route-top final-top gds-top
+.PHONY: place-top cts-top route-top final-top gds-top check-floorplan-top check-floorplan-top-bad
 place-top: $(TOP)/5_place.def
 cts-top: $(TOP)/6_cts.odb
 route-top: $(TOP)/8_route.odb
@@ -52,7 +55,17 @@ $(TOP)/5_place.def: $(TOP_SYNTH)/tc_top.v $(call digest,place-top) $(TOP_VIEW_FI
 	$(call layout,flow/top/place.tcl,$(TOP),place,$(TOP_ENV))
 	cat $(TOP)/reports/place_summary.txt
 
-$(eval $(call digest_rule,cts-top,flow/top/cts.tcl flow/top/clock.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+TOP_CHECK_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) $(SLICE_VIEWS)/tc_slice.lef
+check-floorplan-top: $(TOP)/5_place.def
+	python3 scripts/check_floorplan.py --top --def $< $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
+
+# the check must fail on a copy with one SRAM of the northern pair mirrored
+check-floorplan-top-bad: $(TOP)/5_place.def
+	mkdir -p $(BUILD)/floorplan_top_bad
+	sed '/^ *- u_stream.u_buffer.u_sram2.u_macro /s/ N ;/ FS ;/' $< > $(BUILD)/floorplan_top_bad/5_place.def
+	! python3 scripts/check_floorplan.py --top --def $(BUILD)/floorplan_top_bad/5_place.def $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
+
+$(eval $(call digest_rule,cts-top,flow/top/cts.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
 $(TOP)/6_cts.odb: $(TOP)/5_place.def $(call digest,cts-top)
 	$(call layout,flow/top/cts.tcl,$(TOP),cts,$(TOP_ENV))
 
@@ -62,12 +75,12 @@ $(TOP)/8_route.odb: $(TOP)/6_cts.odb $(call digest,route-top)
 
 # slew and capacitance misses that only extraction shows are mended on the
 # routed database
-$(eval $(call digest_rule,eco-top,flow/top/eco.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(eval $(call digest_rule,eco-top,flow/top/eco.tcl flow/top/clock_balance.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb $(call digest,eco-top)
 	$(call layout,flow/top/eco.tcl,$(TOP),eco,$(TOP_ENV))
 
-$(eval $(call digest_rule,final-top,flow/top/final.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
-$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.spef &: $(TOP)/8_eco.odb $(call digest,final-top)
+$(eval $(call digest_rule,final-top,flow/top/final.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.ss_100C_1v60.spef &: $(TOP)/8_eco.odb $(call digest,final-top)
 	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
 
 # GDS of the top with the slice's and the SRAM's layouts
