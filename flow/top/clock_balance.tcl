@@ -196,6 +196,8 @@ proc write_clock_report {path instances_before} {
   lassign [late_arrivals [all_registers -clock hclk -clock_pins]] hclk_first hclk_last
   puts $report [format "hclk_registers %.3f %.3f" $hclk_first $hclk_last]
   puts $report "delay_cells top [llength [delay_cells top]], slices [llength [delay_cells slices]], branch root [[[$block findInst clock_branch_root] getMaster] getName]"
-  puts $report "clock_cells_added [expr {[llength [$block getInsts]] - $instances_before}]"
+  if {$instances_before > 0} {
+    puts $report "clock_cells_added [expr {[llength [$block getInsts]] - $instances_before}]"
+  }
   close $report
 }

@@ -22,6 +22,11 @@ write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] 
 # extracted parasitics, one file a corner
 source flow/common/extraction.tcl
 extract_corners $results/9_final
+
+# the taps and the clock's arrivals as routed, in place of the tree step's
+# estimate
+source $flow_dir/clock_balance.tcl
+write_clock_report $reports/clock_taps.txt 0
 report_checks -path_delay max -digits 3 -corner slow -group_path_count 10 > $reports/final_setup.rpt
 report_checks -path_delay min -digits 3 -corner fast -group_path_count 10 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

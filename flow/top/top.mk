@@ -79,7 +79,7 @@ $(eval $(call digest_rule,eco-top,flow/top/eco.tcl flow/top/clock_balance.tcl fl
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb $(call digest,eco-top)
 	$(call layout,flow/top/eco.tcl,$(TOP),eco,$(TOP_ENV))
 
-$(eval $(call digest_rule,final-top,flow/top/final.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(eval $(call digest_rule,final-top,flow/top/final.tcl flow/top/clock_balance.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
 $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.ss_100C_1v60.spef &: $(TOP)/8_eco.odb $(call digest,final-top)
 	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
 
@@ -101,3 +101,9 @@ picture-place-top: $(TOP)/5_place.def flow/top/layout_picture.tcl
 picture-route-top: $(TOP)/9_final.def flow/top/layout_picture.tcl
 	LAYOUT_DEF=$(TOP)/9_final.def PICTURE=doc/tc_top_routed.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/layout_picture.tcl > $(TOP)/picture.log 2>&1
+
+# small picture of the routed top's clock nets over its placement density
+.PHONY: picture-clock-top
+picture-clock-top: $(TOP)/9_final.def flow/top/clock_picture.tcl
+	LAYOUT_DEF=$(TOP)/9_final.def PICTURE=doc/tc_top_clock.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/clock_picture.tcl > $(TOP)/clock_picture.log 2>&1
