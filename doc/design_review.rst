@@ -42,8 +42,10 @@ a later run are covered by a stage that is not built yet.
        200 tracks once the merge is placed there.
      - The merge folds the candidates below rank 16 itself and sends the
        list and the partial sums east in two halves, about 212 wires.
-     - global route of the top floorplan with slice abstracts, overflow at
-       ``TOP_K`` 8 and 10 (runs/)
+     - runs top-study (3,539 tracks of overflow at ``TOP_K`` 8, 5,410 at
+       10), top-3 (a band of 99 rows overflowed by 9,794 tracks) and top-4
+       (140 rows); the band routes with no violation from top-6 on and in
+       top-15
    * - DR-4
      - high
      - Synchronizing ``hresetn`` again inside the block loses a write in the
@@ -91,8 +93,9 @@ a later run are covered by a stage that is not built yet.
        250 um lies outside the slices, and a pin beside a slice cannot turn.
      - A west channel about 50 um wide between the die edge and the west
        slices.
-     - pin placement and global route of the top floorplan; the floorplan
-       check's pin-side test
+     - runs top-1 (the 387 pins placed beside their slices) and top-4
+       (SE's lanes moved beside SW's pins), routed with no violation from
+       top-6 on; the top floorplan check's pin-side test in CI
    * - DR-10
      - high
      - A bridge request to write gain 20 is seen by the core half, then
@@ -123,3 +126,48 @@ a later run are covered by a stage that is not built yet.
      - run ``orbit``: compared word for word with the model, which puts the
        frame of event 2 at offset 0 after the counter wraps; the model's
        self-test decodes from that point
+   * - DR-13
+     - medium
+     - A budget that takes all of the top's own cells at 50% sums to
+       3.88 mm². The merge is wiring-limited and routes only at about 35%
+       fill, so with the measured footprints the parts come to 4.20 mm²,
+       and a budget near 4.3 mm² leaves almost nothing for shape losses.
+     - The band keeps its routed area in the sum (4.03 mm²), and about 9%
+       is allowed for pin gaps and rounding: the outline is at most
+       4.4 mm².
+     - run top-15: 4.287 mm², global route at placement with overflow and
+       cell density by region (``scripts/region_density.py``), recorded in
+       runs/ before detailed routing
+   * - DR-14
+     - medium
+     - The slice is at 54.7% of its core when routed. Held to 50% when
+       routed, each slice grows to about 639 x 640 um.
+     - The 50% is the placement density of the synthesized netlist at the
+       floorplan, as the specification states, and the routed figure is
+       reported beside it.
+     - ``make layout-targets`` prints both and fails when the placement
+       density misses 50% by more than one row and one site column; CI
+       sees it fail on a floorplan with ten rows cut
+   * - DR-15
+     - high
+     - A 2 x 2 SRAM group kept on the band's axis within 4.4 mm² leaves a
+       corridor of about 125 um, which must carry the band's 210 wires and
+       the 136 write wires back past the group on met2 and met4.
+     - The SRAMs stand in two corner pairs with their write ports towards
+       the top region, which lies level with the band, so the band's east
+       end opens onto the packer over its whole height. The group moved
+       into one corner (top-13) left only 156 um of the band's end open and
+       overflowed by 14,100 tracks at placement.
+     - runs top-13 and top-14: overflow by region at placement, with the
+       band's east end and the corridor clear in top-14 and top-15
+   * - DR-16
+     - low
+     - A single column of four macros (1,590 um) leaves 156 um for five pin
+       gaps in the slice column's height, against about 210 um that their
+       nets need.
+     - No single column. Each corner pair shares one read strip along the
+       die's edge, and both pairs' write ports face the top region, so no
+       write channel between macros is needed.
+     - the floorplan document's size table; the top floorplan check holds
+       every macro's orientation and the pairs' clearance of the band, and
+       fails on a mirrored macro in CI

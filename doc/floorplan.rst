@@ -1,13 +1,15 @@
 Floorplan
 =========
 
-The top is a wide rectangle. The four slices stand in a 2 x 2 grid at the
-west end, the top's own logic in a region east of them, and the four SRAMs
-in a 2 x 2 group at the east end. A horizontal band between the two slice
-rows carries the merge at its centre and runs east to the packer. Every size
-below is in um and is set in ``flow/top/floorplan.tcl``. The slice size is
-read from the slice's LEF, so the hardened view moves every boundary with
-it.
+The top is a wide rectangle of 2,455.02 x 1,746.24 um. The four slices stand
+in a 2 x 2 grid at the west end, with a horizontal band between the two
+slice rows that holds the merge. The four SRAMs stand in two pairs, one in
+the north-east and one in the south-east corner, and the top's own logic
+fills the region between the pairs, level with the band. The band's east
+end therefore opens onto the packer over its whole height, and both pairs
+turn their write ports towards it. Every size below is in um and is set in
+``flow/top/floorplan.tcl``. The slice and SRAM sizes are read from their
+LEFs, so the hardened view moves every boundary with it.
 
 Sizes
 -----
@@ -20,10 +22,10 @@ Sizes
      - Size
      - Derivation
    * - slice
-     - 625.6 x 625.6
-     - 15,000 cells at about 13 um² a cell fill 195,000 um², which at 50%
-       utilization is a square of 625 um, rounded to 230 rows and 1,360
-       sites
+     - 627.44 x 628.32
+     - 50% placement density of the synthesized netlist with its scan
+       flops (``flow/slice/settings.tcl``), a core of 1,354 sites by 229
+       rows and a margin of one row and five sites
    * - west channel
      - 50.14
      - The 96 lanes of one slice turn north or south here on met2 and met4.
@@ -38,43 +40,85 @@ Sizes
      - 380.8
      - It carries east the merged list and partial sums in two halves (231
        wires), the configuration bus (52) and fast control (3), and holds
-       the merge. The plan's 149.6 um (55 rows) fitted a merge of the planned
-       size. The synthesized merge has 15,455 cells, about 170,000 um², which
-       at 50% over the band's 1,285 um length needs about 265 um. At 99 rows
-       (269.28 um) the band still overflowed horizontally by 9,794 tracks
-       (top-3), since the merge's stages and its sum pipeline fill it. At 140
-       rows the band overflow fell to about 1,800 tracks at placement
-       (top-4).
+       the merge. The synthesized merge has about 15,500 cells and 160,000
+       um², which fill the band to about a third. At 99 rows (269.28 um) the
+       band overflowed horizontally by 9,794 tracks (top-3), and at 140 rows
+       it routes.
    * - plain channel
      - 29.9
      - It is at most 30 um wide by the specification. It carries 84
        neighbour wires straight across and the H-tree's vertical bar, and it
        holds one met4 strap of each supply.
+   * - corridor
+     - 60.26
+     - Beside the east slices and the west SRAMs. SE's and NE's 96 lanes
+       each turn here to those slices' lane pins, whose R0 west edge faces
+       east, and the west macros' port 0 side pins (9 each) open onto it.
+       96 lanes at 2.4 tracks a micron with a fifth spare need 48 um, and
+       the rest keeps rows wide enough for taps.
    * - top region
-     - 520.24
-     - The top's own cells that are not in the band or beside the SRAMs
-       (packer, AHB slave, bridge and configuration registers) at 50%, with
-       a lane channel beside the east slices. The plan's 309 um held 17,000
-       cells. The synthesized top has 34,056, so the region was widened to
-       520 um, which brought placed timing from -0.344 to -0.093 ns
-   * - write channel
-     - 71.7
-     - Port 0 of every macro (data 32, mask 4, address 8, two controls) and
-       the port 1 address (9) make 220 wires, which need 71 um at 3.1
-       tracks a micron. Both rows' top edges sit 0.8 um above a line of the
-       6.9 um routing grid, which sets the channel in steps of 6.9.
+     - 1,120.10 x 865.20
+     - Between the SRAM pairs, level with the band, from the slices to the
+       east edge. It holds the packer, the frame append, the read and
+       output registers, the AHB slave, the bridge and the configuration
+       registers, about 268,000 um² of cells at placement (28%, top-15),
+       and leaves the band's 231 wires and the 136 write wires of each pair
+       short straight runs.
    * - SRAM column gap
      - 60.26
-     - the west column's port 1 and the east column's port 0 side pins, and
-       rows wide enough to get taps
+     - the west macro's port 1 and the east macro's port 0 side pins (13
+       pins), and rows wide enough to get taps
+   * - read strips
+     - 44.90 and 41.14
+     - Each pair reads into a strip along the die's edge, where its read
+       data (64 wires) is captured. The strip is at least 40.8 um (15 rows)
+       and grows to put each macro's top edge 0.8 um above a line of the
+       6.9 um routing grid.
    * - east strip
      - 40.02
-     - the east column's port 1 address and select pins on met3, out to
-       the edge
+     - the east macros' port 1 address and select pins on met3, and the
+       output lanes from the read strips to their pins
    * - die
-     - 2,915.02 x 1,746.24
-     - the sum of the above with the hardened slice of 627.44 x 628.32,
-       rounded up to whole sites and rows
+     - 2,455.02 x 1,746.24
+     - the sum of the above, rounded up to whole sites and rows
+
+Outline
+-------
+
+The specification's outline is at most 4.4 mm². The die is 4.287 mm²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm²)
+   * - four slices
+     - 1.577
+   * - four SRAMs
+     - 0.763
+   * - band
+     - 0.489
+   * - top region
+     - 0.969
+   * - west channel, north and south strips, plain channels
+     - 0.266
+   * - corridor, SRAM column gaps, east strip, read strips
+     - 0.223
+   * - die
+     - 4.287
+
+The slice column fixes the height at 1,746.24 um. A 2 x 2 group of macros
+kept on the band's axis within 4.4 mm² leaves a corridor of about 125 um
+between the slices and the macros, which must carry the band's wires and
+the write bus past the group. Moving the group off the axis into one corner
+(top-13) left the band's east end open to the top region over only 156 um
+of its 381 um, and the merge's wires and the write bus crowded that mouth
+and the column gap: 14,100 tracks of overflow at placement and -0.524 ns.
+A single column of four macros on the east edge needs five pin gaps, about
+210 um in all, which the slice column's height does not leave. The two
+corner pairs keep the channel widths of the first routed top, open the
+band's whole end onto the packer, and face every write port to the top
+region: 6,172 tracks of overflow at placement and +0.255 ns (top-14).
 
 Slices
 ------
@@ -155,13 +199,13 @@ top's arm drops onto it from met5 by one via.
 Slices route met1 to met4. Their supply pins are their met4 straps (1.6 wide
 every 13.57, alternating), and the top reaches them only from met5.
 
-SRAM group
+SRAM pairs
 ----------
 
 The macros are found by the number at the end of their instance name (macro
 ``i`` holds stream bits ``32i+31:32i``). Port 0 of the macro (write) has its
 pins on the south edge in R0 and port 1 (read data) on the north edge, so the
-lower row is mirrored and both rows' write pins face the write channel.
+southern pair is mirrored and both pairs' write pins face the top region.
 
 .. list-table::
    :header-rows: 1
@@ -171,25 +215,26 @@ lower row is mirrored and both rows' write pins face the write channel.
      - Lower left corner
    * - 0
      - MX
-     - (1,855.18, 438.2)
+     - (1,395.18, 44.90)
    * - 1
      - MX
-     - (2,395.22, 438.2)
+     - (1,935.22, 44.90)
    * - 2
      - R0
-     - (1,855.18, 914.3)
+     - (1,395.18, 1,307.60)
    * - 3
      - R0
-     - (2,395.22, 914.3)
+     - (1,935.22, 1,307.60)
 
 The macro blocks met1 to met3 over its whole area and met4 except at its pin
 notches and rings, so wires pass over it only on met5. Read data leaves on
-the outer edges, where the capture and output flops sit beside the output
-pins.
+the outer edges into the read strips, where the capture registers sit, and
+the output registers stand beside the output pins.
 
 Soft placement blockages cover the west channel, the strips, the plain
-channel, the write channel and the SRAM column gap. The placer otherwise
-fills the channels, and their mouths overflow.
+channel, the corridor, the SRAM column gaps and the east strip beside the
+macros. The placer otherwise fills the channels, and their mouths overflow.
+The read strips are left open for the read capture.
 
 Pins
 ----
@@ -226,12 +271,13 @@ Pins
      - met3
      - ``out_lane[63:0]``, ``out_lane[127:64]``
      - 128
-     - beside the read side of the lower and upper macro row
+     - along the outer half of the southern and the northern pair, beside
+       the read strip of that pair
    * - south
      - met2
      - AHB, then scan
      - 115
-     - under the top region
+     - under the corridor, the southern pair and the east strip
 
 The 387 west-edge pins need 526 um of edge at the least spacing of two met3
 tracks (1.36 um). Each pin stands beside the near slice's own lane pins, so
@@ -278,8 +324,8 @@ straps and each SRAM's met4 ring sides to the met5 straps.
 The chip feeds the block at both ends of every met5 strap, on the west and
 east edges. These points are written to ``power_sources.toml`` in the build
 folder and are sign-off's ``power.sources``. At an assumed 120 mW for the
-whole block, with each SRAM at 5 mW, the middle of a met5 strap lies 1.45 mm
-from either feed and drops about 0.3% of the supply. Most of the top's 2%
+whole block, with each SRAM at 5 mW, the middle of a met5 strap lies 1.23 mm
+from either feed and drops under 0.3% of the supply. Most of the top's 2%
 is left for vias, met4 and the rails, and the slice has its own 1%.
 
 Well taps stand every 14 um in every row, so every cell lies within the
@@ -292,18 +338,36 @@ Clock tree
 
 ``core_clk`` enters at the southwest corner. A trunk runs north in the west
 channel to the band and east along the band to the plain channel's axis at
-the band's centre (692.53, 817.36). There the H branches. Its vertical bar
-runs on met4 along the channel's axis to the rows of the slices' clock pins,
-and its arms run on met5 over the slices to the four taps, one at each
-slice's centre. A further branch runs east along the band to the top's own
-tree, which serves the merge, the packer and the SRAM clock pins and is
-balanced to the slices' flops.
+the band's centre. There the H branches. Its vertical bar runs on met4
+along the channel's axis to the rows of the slices' clock pins, and its arms
+run on met5 over the slices to the four taps, one at each slice's centre. A
+further branch runs east along the band from the H's input to the top's own
+tree, which serves the merge, the packer, the registers of the top region
+and the SRAM clock pins.
 
-``flow/top/clock.tcl`` places the trunk, H and branch buffers itself, hands
-only the leaf nets behind the branch to the tree builder, and writes the tap
-positions to ``clock_taps.txt`` in the build's reports. In top-6 the taps
-stood at the slices' clock pins as follows, with their arrival at
-ss_100C_1v60 on placement parasitics:
+``flow/top/clock.tcl`` places the trunk, H and branch buffers itself, and
+moves each clock gate to the centre of the registers that it drives before
+the tree builder builds the trees behind the gates and the branch. The
+placer leaves a gate beside its enable logic, up to 700 um from its
+registers, and the tree behind it then needs repeaters before it can branch.
+With the gates moved, the top's registers are clocked about 0.5 ns earlier.
+
+The top's tree and the slices' registers are then balanced
+(``flow/top/clock_balance.tcl``). A slice's register is clocked at its tap's
+arrival plus its view's insertion at the tap's slew, with the late derate.
+Delay cells go ahead of the branch's root where the top is early and ahead
+of the H's centre where it is late, and the branch root's size gives the
+last step. The tree step balances on estimates that read the PDK's
+slow-corner extraction rules, since the platform's wire values read the
+top's tree 0.7 ns earlier than sign-off does and these rules 0.3 ns. The ECO
+stage extracts the routed tree, balances again where the two sides differ
+by more than 0.1 ns, and chooses its cells on estimates aimed at the
+extracted offset. ``clock_taps.txt`` in the build's reports gives the taps
+and arrivals of the routed tree from the final extraction.
+
+In top-15 the balance put one delay cell ahead of the H's centre, and the
+taps stand at the slices' clock pins as follows, with their late arrival at
+ss_100C_1v60 on sign-off parasitics flat across both levels:
 
 .. list-table::
    :header-rows: 1
@@ -315,20 +379,26 @@ ss_100C_1v60 on placement parasitics:
    * - u_slice0
      - 363.86
      - 368.56
-     - 1.863
+     - 2.634
    * - u_slice1
      - 363.86
      - 1,377.68
-     - 1.863
+     - 2.634
    * - u_slice2
      - 1,021.20
      - 1,377.68
-     - 1.862
+     - 2.649
    * - u_slice3
      - 1,021.20
      - 368.56
-     - 1.862
+     - 2.663
 
-The slice's own tree adds 2.15 to 2.30 ns behind its tap (from its timing
-view), so the top's own flops and the SRAM clock pins are balanced to about
-5.1 ns, the mean of the slices' flops.
+.. figure:: tc_top_clock.png
+   :width: 100%
+
+   The routed top (top-15): the clock nets over the placement density of the
+   standard cells, from ``make picture-clock-top``.
+
+The slices' registers are clocked at 4.844 to 5.080 ns, the top's at 4.832
+to 5.257 ns and the SRAM clock pins at 4.763 to 4.954 ns, so the insertion
+is 5.257 ns and the core skew 0.425 ns (``make clock-targets``, top-15).

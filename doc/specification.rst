@@ -391,6 +391,27 @@ Scan chain lengths follow the layout. In the stitched top, chains 0 to 7
 hold 2,413 or 2,414 flops (849 or 850 of the top's, the rest in one of the
 slice's two chains of 1,564), and chain 8 holds the 71 ``hclk`` flops.
 
+Size and outline
+----------------
+
+The first estimate was 15,000 cells for the slice and 17,000 for the top's
+own logic, about 77,000 in all. The synthesized design is larger, because
+both folding stages sum up to 16 decoded values into eight 23-bit sums and
+the merge's compare-exchange network is pipelined for the clock. The planned
+size is therefore about 16,000 cells for the slice, about 34,000 for the
+top's own logic and about 98,000 in all. Nothing is added or removed to
+reach either figure.
+
+The slice's 50% utilization is the placement density of its synthesized
+netlist, with the scan flops swapped in and before any buffer is added:
+cell area over the rows that the well taps leave free, at the floorplan. The
+core is whole rows and sites, so the figure may miss 50% by what one row and
+one site column change it by (0.26 points). The routed figure, with the
+clock tree, repairs and taps, is reported beside it.
+
+The top's die is at most 4.4 mm². The floorplan document derives its size
+from the slices, the SRAMs, the band, the top region and the channels.
+
 RTL freeze
 ----------
 

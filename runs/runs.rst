@@ -162,6 +162,31 @@ router's own count.
      - 0
      - 98,448 cells all levels, 57.4%
 
+   * - top-13
+     - top global route, SRAM group in one corner
+     - -0.524
+     - -1.468
+     - -0.304
+     - 14,100
+     - not run
+     - 4.287 mm², given up
+   * - top-14
+     - top GDS, SRAMs in two corner pairs
+     - +0.717
+     - 0
+     - +0.113
+     - 9,203
+     - 0
+     - 4.287 mm², flat skew 1.392 ns
+   * - top-15
+     - top GDS, clock balanced on extraction
+     - +0.246
+     - 0
+     - +0.119
+     - 8,235
+     - 0
+     - 4.287 mm², flat skew 0.425 ns
+
 Records: ``slice.rst`` (slice-1 to slice-4), ``top.rst`` (top-study, top-1 to
-top-12), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
+top-15), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
 script excerpts of slice-4 and top-12 are in ``excerpts/``.

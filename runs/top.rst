@@ -379,3 +379,173 @@ setup +0.092 ns (slice to top, func, ss), insertion 6.533 ns and core skew
 (54.7%) and the plain channels (29.90 um) pass. The report lines are in
 ``excerpts/targets_top12.txt``. The ``scan_in`` budgets and the top tree's
 balance to the slices are the next work.
+
+top-13
+------
+
+The outline of 4.4 mm² caps the width at about 2,520 um. top-13 kept the
+2 x 2 SRAM group and moved it into the north-east corner, with a 60 um
+corridor between the slices and the group and the top region below it.
+The die came to 2,455.02 x 1,746.24 um (4.287 mm²). At placement::
+
+    floorplan: die 2455.02 x 1746.24 um (4287054 um2), ... rows at 838.40 and 1307.60 um
+    wns_ns -0.524   tns_ns -1.468   hold_wns_ns -0.304
+    [INFO GRT-9038] Overflow: 14100 tracks on 9529 gcell edges
+
+The group's lower row stands 156 um above the band's south edge, so only
+that part of the band's 381 um end opens onto the top region. The merge
+spread east out of the band, its own wires and the band's outputs turned
+south at the band's end beside SE's lanes, and the write bus climbed the
+column gap to the write channel: 3,534 tracks of overflow at the band's
+south-east corner, 1,450 in the column gap, and lanes detoured over SE on
+met5. Three variants at placement did not cure it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - WNS (ns)
+     - Overflow (tracks)
+   * - density 0.55 (top-13)
+     - -0.524
+     - 14,100
+   * - density 0.40
+     - -1.024
+     - 14,829
+   * - merge registers held to the band by a region
+     - -0.136
+     - 22,363
+   * - merge registers and their fan-in held to the band
+     - -3.402
+     - 449,424
+
+The group in one corner was given up.
+
+top-14
+------
+
+top-14 splits the SRAMs into a north-east and a south-east pair. Both pairs
+turn their write ports towards the top region, which lies between them,
+level with the band, and each pair reads into a strip along the die's
+edge. The die is the same 4.287 mm². The clock gates were moved to the
+centre of their registers before the trees were built (the placer had left
+u_stream.u_merge.u_gate_first 540 um south and 500 um east of the centre
+of its 1,340 registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12
+     - top-14
+   * - die
+     - 5.090 mm²
+     - 4.287 mm²
+   * - placed WNS, TNS
+     - +0.168 ns, 0
+     - +0.255 ns, 0
+   * - overflow at placement
+     - 8,995 tracks
+     - 6,172 tracks
+   * - router violations
+     - 0
+     - 0
+   * - flat insertion
+     - 6.533 ns
+     - 5.790 ns
+   * - flat core skew
+     - 2.046 ns
+     - 1.392 ns
+   * - flat hold, worst
+     - -0.527 ns
+     - -0.097 ns (ff, ``scan_in[7]``)
+
+On sign-off parasitics the slices' registers were clocked at 4.398 to 4.636
+ns and the top's at 5.415 to 5.790 ns, still 1 ns apart. The balance in the
+tree step had added a 0.47 ns delay cell ahead of the branch's root, since
+it read the top 0.7 ns early on the platform's wire values and the slices
+0.4 ns late: its estimate of the slices' registers scaled their view's
+insertion by the ratio of late to early tap arrival, which mixes the fast
+corner into a slow figure.
+
+top-15
+------
+
+Extraction at both levels now uses the PDK's rules by corner (maximum,
+nominal, minimum) with the cut resistances of its nominal technology LEF.
+The balance (``flow/top/clock_balance.tcl``) reads the slices' registers as
+the tap arrival plus the view's insertion times the late derate, estimates
+on the slow corner's extraction rules, may delay either side, and runs
+again on the extracted routed tree in the ECO stage. On the same placement
+the tree step's figures compare with sign-off's thus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate of the top's registers
+     - First to last (ns)
+   * - placement, platform wire values
+     - 4.703 to 4.960
+   * - placement, PDK slow-corner rules
+     - 5.100 to 5.532
+   * - global route, PDK slow-corner rules
+     - 5.226 to 5.648
+   * - sign-off extraction, routed (top-14)
+     - 5.415 to 5.790
+
+The tree step put one delay cell ahead of the H's centre. The ECO read the
+routed offset as -0.055 ns and left it. Flat on sign-off parasitics::
+
+    flop clock pins 19306, latency 4.832 to 5.257 ns
+    macro clock pins 8, latency 4.763 to 4.954 ns
+    insertion                 5.257 ns (limit 6.0) pass
+    skew                      0.425 ns (limit 0.7) pass
+    tap spread                0.029 ns (limit 0.15) pass
+    hold buffer share         0.797 % (limit 8.0) pass
+
+Flat timing passed in both modes at both corners: setup +0.337 ns
+(``u_fast_control.bx_phase`` to the merge's band sum, func, ss) and hold
++0.061 ns (``scan_in[6]`` to its first flop, ff). The ``scan_in`` budgets
+were left as they were. With the top's registers clocked with the slices',
+the mean arrival from which they count is the top's own.
+
+Cell density by region at placement, with the global router's overflow
+there (``scripts/region_density.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um²)
+     - Cells (um²)
+     - Density
+     - Overflow
+   * - band
+     - 489,244
+     - 158,687
+     - 32.4%
+     - 6,111
+   * - top region
+     - 969,111
+     - 267,662
+     - 27.6%
+     - 335
+   * - south read strip
+     - 45,790
+     - 7,716
+     - 16.9%
+     - 86
+   * - north read strip
+     - 41,955
+     - 4,974
+     - 11.9%
+     - 0
+   * - corridor beside the SRAMs
+     - 53,091
+     - 429
+     - 0.8%
+     - 18
+
+The overflow lies in the merge, as in every earlier top, and the router
+clears it: 8,235 tracks after the tree at global route, and no violation
+after detailed routing and the ECO.
