@@ -272,3 +272,6 @@ signoff:
 	$(MAKE) layout-targets || failed="$$failed layout_targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# hand-off views for chip integration
+-include flow/handoff.mk

@@ -1,0 +1,25 @@
+set corner $::env(HANDOFF_CORNER)
+
+# one corner a session, so that the model keeps that corner's delays alone
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $::env(SLICE_VIEWS)/tc_slice_$corner.lib
+read_liberty $::env(SRAM_LIB)
+read_db $::env(HANDOFF_DB)
+set design [[ord::get_db_block] getName]
+
+# The chip drives and loads the ports with its own cells, so the driving cells
+# and loads of the sign-off constraints are skipped while they are read. A
+# timer may otherwise count the driving cell into every arc of the model.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
+
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+report_clock_latency -include_internal_latency -digits 3 > $::env(REPORTS_DIR)/clock_latency_$corner.rpt
+write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
