@@ -149,12 +149,12 @@ SIM_RUNS := workload slips_a slips_b slips_c skew fold maximum lock orbit reset_
 SIM_PLUSARGS_workload := +test=workload
 SIM_PLUSARGS_slips_a := +test=case +case=slips_a
 SIM_PLUSARGS_slips_b := +test=case +case=slips_b
-SIM_PLUSARGS_slips_c := +test=case +case=slips_c
+SIM_PLUSARGS_slips_c := +test=test_mode +case=slips_c
 SIM_PLUSARGS_skew := +test=skew +case=skew
 SIM_PLUSARGS_fold := +test=case +case=fold
 SIM_PLUSARGS_maximum := +test=case +case=maximum
-SIM_PLUSARGS_lock := +test=lock +case=lock
-SIM_PLUSARGS_orbit := +test=case +case=orbit
+SIM_PLUSARGS_lock := +test=relock +case=lock
+SIM_PLUSARGS_orbit := +test=event_count +case=orbit
 SIM_PLUSARGS_reset_core := +test=reset_core +case=fold
 SIM_PLUSARGS_reset_ahb := +test=reset_ahb +case=slips_b
 SIM_PLUSARGS_ahb := +test=ahb +case=workload
@@ -259,17 +259,19 @@ targets: flat-timing clock-targets layout-targets
 
 # every level to GDS, both sign-off runs, then the project's own scripts.
 # Every step runs, and the target fails at the end if any of them failed.
+# The layout repeats exactly only at one thread count, which is pinned here.
+SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) gds-slice views-slice || failed="$$failed slice-layout"; \
-	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(THREADS) || failed="$$failed tc_slice"; \
-	$(MAKE) gds-top || failed="$$failed top-layout"; \
-	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(THREADS) || failed="$$failed tc_top"; \
-	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final || failed="$$failed scan_shift"; \
-	$(MAKE) flat-timing || failed="$$failed flat_timing"; \
-	$(MAKE) clock-targets || failed="$$failed clock_targets"; \
-	$(MAKE) layout-targets || failed="$$failed layout_targets"; \
+	$(MAKE) gds-slice views-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-layout"; \
+	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(SIGNOFF_THREADS) || failed="$$failed tc_slice"; \
+	$(MAKE) gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed top-layout"; \
+	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
+	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
+	$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS) || failed="$$failed flat_timing"; \
+	$(MAKE) clock-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed clock_targets"; \
+	$(MAKE) layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout_targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

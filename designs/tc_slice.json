@@ -38,11 +38,11 @@
       "+test=workload",
       "+test=case +case=slips_a",
       "+test=case +case=slips_b",
-      "+test=case +case=slips_c",
+      "+test=test_mode +case=slips_c",
       "+test=skew +case=skew",
       "+test=case +case=fold",
       "+test=case +case=maximum",
-      "+test=lock +case=lock",
+      "+test=relock +case=lock",
       "+test=case +case=orbit",
       "+test=reset_core +case=fold +verilator+rand+reset+2",
       "+test=reset_ahb +case=slips_b",

@@ -566,3 +566,185 @@ task automatic test_ahb();
   finish_case();
   expect_configured();
 endtask
+
+// core clock stopped low after its next falling edge
+task automatic hold_core_clock();
+  core_clock_held = 1'b1;
+  if (core_clk)
+    @(negedge core_clk);
+  #(core_period);
+endtask
+
+task automatic free_core_clock();
+  core_clock_held = 1'b0;
+  @(posedge core_clk);
+endtask
+
+// core reset with the core clock stopped in a cycle that carries a stream word. No edge comes until the
+// reset ends, so the reset alone must idle the lanes.
+task automatic stopped_reset(string mode);
+  ahb_reply_t reply;
+  hold_core_clock();
+  for (int attempt = 0; attempt < 8 && out_lane === 128'h0; attempt++) begin
+    free_core_clock();
+    @(posedge core_clk);
+    hold_core_clock();
+  end
+  if (out_lane === 128'h0)
+    fail($sformatf("out_lane stayed idle before the stopped reset %s", mode));
+
+  core_rst_n = 1'b0;
+  play_on = 1'b0;
+  record_on = 1'b0;
+  #(hclk_period * 0.2);
+  if (out_lane !== 128'h0)
+    fail($sformatf("out_lane is %032h with core_rst_n low and the core clock stopped, %s", out_lane, mode));
+  ahb_single(ahb_item(NONSEQ, 1'b0, WORD, ID_ADDR), reply);
+  if (!reply.error)
+    fail($sformatf("a read with the core in reset and its clock stopped was not answered with ERROR, %s", mode));
+  hclk_cycles(RESET_HCLK_CYCLES);
+  core_rst_n = 1'b1;
+  #(hclk_period);
+  free_core_clock();
+  hclk_cycles(2);
+  wait_core_ready();
+  expect_reset_values();
+endtask
+
+// reset and release with the core clock stopped, then fast_bcr in the first cycle
+task automatic stopped_start();
+  hold_core_clock();
+  core_rst_n = 1'b0;
+  play_on = 1'b0;
+  record_on = 1'b0;
+  hclk_cycles(RESET_HCLK_CYCLES);
+  core_rst_n = 1'b1;
+  #(hclk_period);
+
+  // the player's own start, as if this cycle had been play_t0
+  play_t0 = core_cycle;
+  record_length = 2 * case_offset + LATENCY_CYCLES + case_words;
+  fast_bcr = 1'b1;
+  in_lane = case_lanes[0];
+  record_on = 1'b1;
+  play_on = 1'b1;
+  free_core_clock();
+endtask
+
+// test_mode with scan_en low, both resets straight from their ports
+task automatic test_test_mode();
+  ahb_reply_t reply;
+  test_case();
+
+  // functional mode, the reset asserted with no clock edge
+  pulse_core_reset();
+  configure_case();
+  start_case(0);
+  wait_cycle(play_t0 + 2 * case_offset + LATENCY_CYCLES + 64);
+  stopped_reset("in functional mode");
+
+  // in test mode the core leaves reset with core_rst_n and takes fast_bcr in the first cycle after it
+  if (case_config > 1 || case_offset != 0)
+    fail($sformatf("case %s needs configuration writes, which the reset in front of each start clears", case_name));
+  test_mode = 1'b1;
+  stopped_start();
+  status_near_end();
+  finish_case();
+  expect_status(STATUS_PHASE | STATUS_READY, "after the case in test mode");
+
+  // reset in either cycle of a crossing while frames are written
+  for (int parity = 0; parity < 2; parity++) begin
+    stopped_start();
+    wait_cycle(play_t0 + 2 * case_offset + LATENCY_CYCLES + 64 + parity);
+    stopped_reset($sformatf("with test_mode high, cycle %0d of a crossing", parity));
+  end
+
+  // the slave takes a write in the first hclk cycle after core_rst_n rises
+  core_rst_n = 1'b0;
+  hclk_cycles(RESET_HCLK_CYCLES - 1);
+  #(hclk_period * 0.5);
+  ahb_clear_replies();
+  ahb_push(ahb_item(NONSEQ, 1'b1, WORD, GAIN_ADDR + 12'h8, 32'h0000_0167));
+  @(posedge hclk);
+  #(hclk_period * 0.5);
+  core_rst_n = 1'b1;
+  ahb_flush();
+  ahb_take(reply);
+  if (reply.error || reply.aborted)
+    fail("write in the first hclk cycle after the core reset in test mode was not accepted");
+  expect_reg(GAIN_ADDR + 12'h8, 32'h167, "GAIN2 written at the core reset release in test mode");
+
+  // and a write in the first hclk cycle after hresetn rises
+  assert_hresetn();
+  ahb_clear_replies();
+  ahb_push(ahb_item(NONSEQ, 1'b1, WORD, THRESHOLD_ADDR + 12'h8, 32'h0000_0033), 1'b1);
+  release_hresetn(RESET_HCLK_CYCLES);
+  ahb_flush();
+  ahb_take(reply);
+  if (reply.error || reply.aborted)
+    fail("write in the first hclk cycle after hresetn in test mode was not accepted");
+  ahb_clear_replies();
+  expect_reg(THRESHOLD_ADDR + 12'h8, 32'h033, "THRESHOLD2 written at the hresetn release in test mode");
+  expect_reg(GAIN_ADDR + 12'h8, 32'h167, "GAIN2 after hresetn in test mode");
+
+  test_mode = 1'b0;
+  pulse_core_reset();
+  expect_reset_values();
+endtask
+
+// lanes of header words alone, on time at slip 0, silent for three crossings right after they lock
+localparam int RELOCK_CROSSINGS = 100;
+
+task automatic load_relock_case();
+  logic [31:0] word;
+  case_name = "relock";
+  case_crossings = RELOCK_CROSSINGS;
+  case_words = 2 * (RELOCK_CROSSINGS - 1);
+  case_offset = 0;
+  case_config = 0;
+  for (int c = 0; c < RELOCK_CROSSINGS; c++) begin
+    word = {2'b10, 2'(c), 28'h0};
+    case_lanes[c] = (c >= 4 && c < 7) ? '0 : {12{word}};
+  end
+
+  // empty frames at offset 0, with lane_fault until the lanes lock in crossing 4
+  for (int e = 0; e < RELOCK_CROSSINGS - 1; e++) begin
+    case_stream[2 * e] = 128'({e == 2, 1'b0, e < 3, 5'd0, 8'(e)});
+    case_stream[2 * e + 1] = '0;
+  end
+  for (int s = 0; s < 4; s++)
+    case_status[s] = 32'h0000_0007;
+endtask
+
+// three missed headers right after the lock keep it, since the miss count starts at zero
+task automatic test_relock();
+  test_lock();
+  pulse_core_reset();
+  load_relock_case();
+  configure_case();
+  play_case(0);
+  expect_status(STATUS_PHASE | STATUS_READY, "after the relock lanes");
+endtask
+
+// EVENT_COUNT across bit 15, on the idle lanes after the case. At one frame a crossing this is the
+// bench's longest run.
+localparam int COUNT_CARRY = 32768;
+
+task automatic test_event_count();
+  logic [31:0] count [2];
+  longint crossing [2];
+  test_case();
+  for (int i = 0; i < 2; i++) begin
+    wait_cycle(play_t0 + 2 * (COUNT_CARRY - 48 + 96 * i));
+    crossing[i] = (core_cycle - play_t0) / 2;
+    read_reg(EVENT_COUNT_ADDR, count[i]);
+    if (longint'(count[i]) > crossing[i] || longint'(count[i]) < crossing[i] - 64)
+      fail($sformatf("EVENT_COUNT reads %0d in crossing %0d after fast_bcr", count[i], crossing[i]));
+  end
+  $display("EVENT_COUNT reads %0d in crossing %0d and %0d in crossing %0d", count[0], crossing[0], count[1], crossing[1]);
+
+  // the bridge samples the count within a crossing of the same point of each read
+  if (longint'(count[1] - count[0]) > crossing[1] - crossing[0] + 1
+      || longint'(count[1] - count[0]) < crossing[1] - crossing[0] - 1)
+    fail($sformatf("EVENT_COUNT went from %0d to %0d in %0d crossings", count[0], count[1], crossing[1] - crossing[0]));
+endtask

@@ -39,6 +39,7 @@ module tc_top_tb;
   logic hresp;
   logic [31:0] hrdata;
   logic [8:0] scan_out;
+  logic test_mode = 1'b0;
 
   tc_top dut (
     .core_clk (core_clk),
@@ -61,7 +62,7 @@ module tc_top_tb;
     .hresp (hresp),
     .hrdata (hrdata),
     .scan_en (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in (9'h0),
     .scan_out (scan_out)
   );
@@ -90,10 +91,17 @@ module tc_top_tb;
       watchdog_us = 3000;
   end
 
-  // clocks, asynchronous to each other
+  // clocks, asynchronous to each other. The core clock can be held low
+  // between cycles, so that a reset acts with no edge at all.
+  logic core_clock_held = 1'b0;
+
   initial begin
     #0.1;
-    forever #(core_period / 2) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2);
+      if (core_clk || !core_clock_held)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -162,6 +170,9 @@ module tc_top_tb;
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "ahb": test_ahb();
+      "test_mode": test_test_mode();
+      "relock": test_relock();
+      "event_count": test_event_count();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
