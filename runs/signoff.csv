@@ -15,17 +15,17 @@ tc_slice,timed_endpoints,19472
 tc_slice,wire_length_um,746288
 tc_top,bench_cycles_per_event,2
 tc_top,bench_latency_cycles,272
-tc_top,cell_area_um2,538485
-tc_top,core_area_um2,5.09032e+06
-tc_top,die_area_um2,5.09032e+06
-tc_top,excepted_endpoints,13904
+tc_top,cell_area_um2,487520
+tc_top,core_area_um2,4.28705e+06
+tc_top,die_area_um2,4.28705e+06
+tc_top,excepted_endpoints,13918
 tc_top,exceptions,11
-tc_top,hold_slack_ns,0.099485
+tc_top,hold_slack_ns,0.105959
 tc_top,latency_spread_cycles,0
 tc_top,max_delays_ns,37.5
 tc_top,period_ns,12.5
-tc_top,power_mw,85.7854
-tc_top,setup_slack_ns,0.561633
+tc_top,power_mw,84.2191
+tc_top,setup_slack_ns,0.33825
 tc_top,synth_cells,34027
-tc_top,timed_endpoints,43132
-tc_top,wire_length_um,3.46961e+06
+tc_top,timed_endpoints,43139
+tc_top,wire_length_um,3.18779e+06
