@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. Each finding below was shown with a
 failing case and changed the plan as stated. The last column names the
-testbench run (``+test=NAME``) or the flow run that covers it. Rows marked as
-a later run are covered by a stage that is not built yet.
+testbench run (``+test=NAME``) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +60,12 @@ a later run are covered by a stage that is not built yet.
        shift cycles.
      - The ``test_mode`` multiplexer stands after the last register of every
        reset path, the copies into the other domain included.
-     - later run: scan shift simulation of the stitched netlists
+     - run ``test_mode``: with ``test_mode`` high and ``scan_en`` low, a
+       core reset released with the core clock stopped lets the core take
+       ``fast_bcr`` in its first cycle and match the model, and writes in
+       the first ``hclk`` cycle after each reset are accepted; the scan
+       flush of the stitched placed and final netlists (``make
+       scan-flush-top``) covers the shift side
    * - DR-6
      - medium
      - A phase taken from the reset release makes the latency L or L+1 from

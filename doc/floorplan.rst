@@ -401,4 +401,4 @@ ss_100C_1v60 on sign-off parasitics flat across both levels:
 
 The slices' registers are clocked at 4.844 to 5.080 ns, the top's at 4.832
 to 5.257 ns and the SRAM clock pins at 4.763 to 4.954 ns, so the insertion
-is 5.257 ns and the core skew 0.425 ns (``make clock-targets``, top-15).
+is 5.257 ns and the core skew 0.425 ns (``make clock-targets``, top-15 and the closing run top-16).

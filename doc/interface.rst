@@ -1,99 +1,248 @@
 Interface
 =========
 
-This chapter gives everything that is seen at the ports of ``tc_top`` and
-in its registers. The formats of lane words, codes and frames are those of
-:doc:`specification`.
+``tc_top`` has three interfaces. The lanes, fast control and output lanes run
+on ``core_clk``, the AHB-Lite slave for configuration and status runs on
+``hclk``, and the scan ports serve test. The two clocks are asynchronous, and
+the only path between them is the bridge behind the AHB slave. The formats
+of lane words, codes and frames are those of :doc:`specification`.
 
 Ports
 -----
 
+The core clock and reset, the input lanes and fast control are on the west
+edge, the output lanes on the east edge, and the AHB and scan ports on the
+south edge. The inputs are:
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 12 58
+   :widths: 22 8 14 56
 
    * - Port
-     - Dir
-     - Edge
+     - Width
+     - Clock
      - Function
    * - ``core_clk``
-     - in
-     - west
-     - core clock, 80 MHz, entering at the southwest corner
+     - 1
+     - clock
+     - core clock, 80 MHz (12.5 ns) in function and 20 MHz in shift,
+       entering at the southwest corner
    * - ``core_rst_n``
-     - in
-     - west
-     - core reset, asynchronous, active low
+     - 1
+     - asynchronous
+     - core reset, active low, synchronized inside the block
    * - ``in_lane[383:0]``
-     - in
-     - west
-     - lane ``j`` in bits ``32j+31:32j``, changing at crossing boundaries,
-       valid in the second cycle of each crossing
+     - 384
+     - ``core_clk``
+     - lane ``j`` in bits ``32j+31:32j``, and lanes ``3s`` to ``3s+2`` go to
+       slice ``s``. A word changes only at a crossing boundary and is
+       sampled in the second cycle of the crossing.
    * - ``fast_bcr``
-     - in
-     - west
-     - bunch-crossing reset, high for one cycle, the first cycle of crossing 0
+     - 1
+     - ``core_clk``
+     - bunch-crossing reset, high for one cycle, the first cycle of
+       crossing 0
+   * - ``hclk``
+     - 1
+     - clock
+     - AHB clock, 40 MHz (25 ns) in function and 20 MHz in shift
+   * - ``hresetn``
+     - 1
+     - ``hclk``
+     - AHB reset, active low, asserted asynchronously and released on an
+       ``hclk`` edge
+   * - ``hsel``
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``haddr[11:0]``
+     - 12
+     - ``hclk``
+     - byte address in the slave's 4 KB window
+   * - ``htrans[1:0]``
+     - 2
+     - ``hclk``
+     - transfer type. Only bit 1 is used, so SEQ acts as NONSEQ and BUSY as
+       IDLE.
+   * - ``hwrite``
+     - 1
+     - ``hclk``
+     - high for a write
+   * - ``hsize[2:0]``
+     - 3
+     - ``hclk``
+     - transfer size
+   * - ``hburst[2:0]``, ``hprot[3:0]``
+     - 3, 4
+     - ``hclk``
+     - not used
+   * - ``hwdata[31:0]``
+     - 32
+     - ``hclk``
+     - write data. Bits 31:10 are not used, because no register field is
+       wider than 10 bits.
+   * - ``hready``
+     - 1
+     - ``hclk``
+     - bus ready, high when the transfer in its data phase on the bus ends
+   * - ``scan_en``
+     - 1
+     - static
+     - scan shift enable, which also opens every clock gate. 0 in function,
+       1 in shift.
+   * - ``test_mode``
+     - 1
+     - static
+     - takes ``core_rst_n`` and ``hresetn`` past their reset registers
+       straight to the flops. 0 in function, 1 in shift.
+   * - ``scan_in[7:0]``
+     - 8
+     - ``core_clk``
+     - inputs of chains 0 to 7
+   * - ``scan_in[8]``
+     - 1
+     - ``hclk``
+     - input of chain 8
+
+The outputs are listed below, with the value that each takes while the
+reset of its domain is asserted. ``out_lane`` is cleared as soon as
+``core_rst_n`` falls, and the AHB outputs as soon as ``hresetn`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 12 48
+
+   * - Port
+     - Width
+     - Clock
+     - Reset
+     - Function
    * - ``out_lane[127:0]``
-     - out
-     - east
+     - 128
+     - ``core_clk``
+     - 0
      - lane ``k`` in bits ``16k+15:16k``, carrying stream word bits
-       ``16k+15:16k``, one stream word every core cycle; the idle word is zero
-   * - ``hclk``, ``hresetn``
-     - in
-     - south
-     - AHB clock (40 MHz) and reset
-   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
-       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
-       ``hready``
-     - in
-     - south
-     - AHB-Lite slave inputs; ``hburst`` and ``hprot`` are not used
-   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
-     - out
-     - south
-     - AHB-Lite slave outputs
-   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``
-     - in
-     - south
-     - scan controls and chain inputs; all 0 in functional mode
-   * - ``scan_out[8:0]``
-     - out
-     - south
-     - chain outputs
+       ``16k+15:16k``, one stream word every core cycle. The idle word is
+       zero.
+   * - ``hreadyout``
+     - 1
+     - ``hclk``
+     - 1
+     - low while the slave holds a transfer
+   * - ``hresp``
+     - 1
+     - ``hclk``
+     - 0 (OKAY)
+     - high in both cycles of an ERROR response
+   * - ``hrdata[31:0]``
+     - 32
+     - ``hclk``
+     - 0
+     - read data, zero except in the last cycle of a read that ends with
+       OKAY
+   * - ``scan_out[7:0]``
+     - 8
+     - ``core_clk``
+     - not defined
+     - outputs of chains 0 to 7
+   * - ``scan_out[8]``
+     - 1
+     - ``hclk``
+     - not defined
+     - output of chain 8
+
+Each ``scan_out`` bit is driven by the last flop of its chain, which is
+chosen when the chains are stitched in the layout, so its value in function
+and under reset is that flop's. The RTL ties ``scan_out`` to 0.
 
 AHB-Lite slave
 --------------
 
-The slave takes a transfer when ``hsel`` and ``hready`` are high and
-``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY
-response and have no effect. Every accepted transfer to a register is carried
-into the core domain by the bridge, and the slave holds ``hreadyout`` low
-until the bridge's handshake has finished. An accepted transfer takes 9
-``hclk`` cycles from its address phase to the end of its data phase, and the
-first one after ``hresetn`` takes 10. A
-transfer is answered with a two-cycle ERROR response, and has no effect, when:
+The slave takes a transfer at the end of its address phase when ``hsel``,
+``hready`` and ``htrans[1]`` are high and its own ``hreadyout`` is high. A
+transfer that it takes to a register is carried into the core domain by the
+bridge, and ``hreadyout`` stays low until the bridge's four-phase handshake
+has ended. The slave therefore holds one transfer at a time. The address
+phase of the next transfer waits on the bus meanwhile and is taken in the
+last cycle of the current data phase. A burst of any kind is taken as a
+sequence of single transfers, each with its own wait states.
 
-- its address is not in the register map;
-- it is a write of a size other than a word, or any access of more than a
-  word;
-- its address is not aligned to its size;
-- the core domain is in reset or has not yet been seen ready since its
-  reset. The core half's ready flag is cleared at once by the core reset and
-  reaches ``hclk`` through a synchronizer, so transfers are refused for 4 to 5
-  ``hclk`` cycles after ``core_rst_n`` rises.
-  A transfer in flight when the core reset asserts ends with ERROR too, and
-  any write that the core had already taken may have happened.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
 
-Reads of a byte or halfword return the whole register on ``hrdata``, and the
-master takes its byte lanes. ``hrdata`` is zero outside a read's data phase.
-Bits not listed in a register read as zero and are ignored on writes.
+   * - Transfer
+     - Response
+     - Wait states
+     - Effect
+   * - IDLE or BUSY, or ``hsel`` low
+     - OKAY
+     - 0
+     - none
+   * - register access whose address phase ends two or more ``hclk``
+       cycles after the previous register access ended
+     - OKAY
+     - 7
+     - carried out
+   * - register access whose address phase ends one ``hclk`` cycle after
+       the previous register access ended
+     - OKAY
+     - 8
+     - carried out
+   * - register access back to back, its address phase ending with the
+       previous register access
+     - OKAY
+     - 9
+     - carried out
+   * - register access whose address phase ends at the first ``hclk`` edge
+       after ``hresetn`` rises
+     - OKAY
+     - 8
+     - carried out
+   * - address not in the register map
+     - ERROR
+     - 1
+     - none
+   * - write of a byte or halfword, or any transfer larger than a word
+     - ERROR
+     - 1
+     - none
+   * - address not aligned to the transfer size
+     - ERROR
+     - 1
+     - none
+   * - any transfer while the core is in reset, or until the bridge has
+       seen it ready after its reset
+     - ERROR
+     - 1
+     - none
+
+The counts are those of the functional clocks. A back-to-back transfer
+waits longer because the bridge must first see the previous acknowledge
+fall, and the first transfer after ``hresetn`` waits one cycle more because
+the acknowledge synchronizer leaves reset at 1. As the phase between the
+asynchronous clocks drifts, a count can change by one (8 instead of 9 back
+to back, for example), so a master waits on ``hreadyout`` alone.
+
+An ERROR response takes two cycles, the first with ``hreadyout`` low and the
+second with it high, and ``hresp`` is high in both. The slave can take a new
+address phase in the second cycle, as AHB-Lite allows, so a master that
+cancels its next transfer after an ERROR drives IDLE there. ``hresp`` is low
+during every wait state of an OKAY transfer.
+
+A read of a byte or halfword returns the whole register on ``hrdata``, and
+the master takes its byte lanes. Bits that a register does not list read as
+zero and are ignored on writes.
 
 Register map
 ------------
 
+Every address from 0x000 to 0xFFF that the table below does not list is
+unmapped.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 10 10 48
+   :widths: 14 18 10 14 44
 
    * - Address
      - Name
@@ -108,87 +257,236 @@ Register map
    * - 0x004
      - CONTROL
      - RW
-     - 0
+     - 0x00000000
      - [1:0] lane offset ``OFFSET``
    * - 0x008
      - STATUS
      - RO, W1C
-     - 0
-     - [0] phase set (RO), [1] ``bcr_error`` (W1C), [2] buffer ready: ``D``
-       words written since the core reset (RO)
+     - 0x00000000
+     - block status, below
    * - 0x00C
      - EVENT_COUNT
      - RO
-     - 0
-     - [31:0] frames written since the phase was set, wrapping
+     - 0x00000000
+     - [31:0] frames written since the core reset, wrapping at 2\ :sup:`32`
    * - 0x040 + 4s
      - LANE_STATUS\ *s*
      - RO, W1C
-     - 0
-     - slice ``s`` (0 to 3), its lanes ``i`` = 0 to 2 (lane ``3s+i``):
-       [i] locked (RO), [3+i] delay error (W1C), [7+2i:6+2i] delay (RO),
-       [16+5i:12+5i] slip (RO)
+     - 0x00000000
+     - the lanes of slice ``s`` (0 to 3), below
    * - 0x400 + 4a
      - GAIN\ *a*
      - RW
-     - 0x100
-     - cell ``a`` (0 to 47): [9:0] gain
+     - 0x00000100
+     - cell ``a`` (0 to 47), [9:0] gain
    * - 0x600 + 4a
      - THRESHOLD\ *a*
      - RW
-     - 0
-     - cell ``a`` (0 to 47): [8:0] threshold
+     - 0x00000000
+     - cell ``a`` (0 to 47), [8:0] threshold
 
-All registers live in the core domain, so a core reset returns them to their
-reset values and an ``hresetn`` alone leaves them unchanged.
+STATUS holds three flags:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Bit
+     - Field
+     - Access
+     - Set by
+   * - 0
+     - phase set
+     - RO
+     - the first ``fast_bcr`` after a core reset
+   * - 1
+     - ``bcr_error``
+     - W1C
+     - a ``fast_bcr`` in the second cycle of a crossing
+   * - 2
+     - buffer ready
+     - RO
+     - the write of word ``D - 1`` (``D`` = 240) into the buffer after the
+       core reset
+
+LANE_STATUS\ *s* holds the state of lane ``i`` (0 to 2) of slice ``s``,
+which is lane ``3s+i``. The fields are those of the lane aligner in
+:doc:`specification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 48
+
+   * - Bits
+     - Field
+     - Access
+     - Content
+   * - ``i``
+     - locked
+     - RO
+     - 1 while the lane is locked
+   * - ``3+i``
+     - delay error
+     - W1C
+     - sticky, set when a locked lane finds a different delay
+   * - ``7+2i:6+2i``
+     - delay
+     - RO
+     - the lane's delay in crossings
+   * - ``16+5i:12+5i``
+     - slip
+     - RO
+     - the lane's bit slip
+
+Every register is held in the ``core_clk`` domain and acts there. A core
+reset returns them all to their reset values, and ``hresetn`` alone leaves
+them unchanged. The AHB slave and the bridge hold no state that software
+can see. A read has no side effect. Writes act as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Effect of a write
+   * - CONTROL
+     - The offset goes to the aligners of every slice and to the event
+       numbering, which take it in the same crossing (see below).
+   * - STATUS
+     - A 1 in bit 1 clears ``bcr_error``. Bits 0 and 2 are ignored.
+   * - LANE_STATUS\ *s*
+     - A 1 in bit ``3+i`` clears the delay error of lane ``i``. The other
+       bits are ignored.
+   * - GAIN\ *a*, THRESHOLD\ *a*
+     - The value applies to cell ``a`` from the core cycle in which the
+       write lands.
+   * - ID, EVENT_COUNT
+     - OKAY and no effect
+
+A write has reached its register, and the slices' copy of the offset,
+before the bridge acknowledges it, so by the time the OKAY response ends a
+later read returns the new value. A read takes all bits of its register in
+one core cycle, so the value is coherent across the register's width.
 
 Requests that meet
 ------------------
 
+The last column names the bench run (``+test=NAME``) that checks the
+outcome, where one does.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 52 22
 
    * - Case
      - Outcome
-   * - write to GAIN or THRESHOLD while events use it
-     - The new value applies to every event whose calibration (gain) or
-       threshold stage comes after the core cycle in which the write lands;
-       for the event in that stage at that cycle the order is free. Other
-       cells are unchanged.
+     - Bench run
+   * - two transfers to one register, back to back
+     - They reach the core in bus order, the second after the first's
+       handshake has ended. A read after a write returns the written value,
+       and of two writes the second stays.
+     - ``ahb`` (read after write of GAIN5, bursts of writes then reads,
+       write and halfword read pairs)
+   * - a transfer presented while one is outstanding
+     - It waits on the bus while ``hreadyout`` is low and is taken in the
+       last cycle of the outstanding data phase. It never overtakes, and
+       the bridge never holds two.
+     - ``ahb`` (bursts with BUSY beats and back-to-back bursts)
    * - read of EVENT_COUNT while it counts
-     - returns the count at the core cycle in which the bridge reads it; the
-       order against a frame written in that cycle is free
+     - All 32 bits come from the core cycle in which the bridge takes the
+       read data, so the value is coherent. Whether a frame written in
+       about that cycle is counted is free.
+     - ``workload`` (value in range and growing between two reads)
+   * - read of STATUS or LANE_STATUS\ *s* while a flag or a lane changes
+     - The register is taken whole in one core cycle, so its fields agree
+       with each other. The order against the change is free.
+     -
+   * - write of GAIN or THRESHOLD while events use it
+     - The new value applies to every event whose calibration (gain) or
+       threshold stage comes after the core cycle in which the write lands.
+       For the event in that stage in that cycle the order is free. Other
+       cells are unchanged.
+     - ``ahb`` (two gain writes while events flow, stream and configuration
+       checked)
    * - write of 1 to a W1C bit in the cycle in which its event recurs
-     - the bit stays set (the event wins)
+     - The bit stays set (the event wins).
+     -
    * - write to CONTROL while events flow
-     - the new offset reaches the aligners and the event numbering in the
-       same crossing. Raising the offset by 1 repeats one event number and
-       lowering it by 1 skips one, both visible in the frame headers. Every
-       lane then reports a delay error, which software clears.
-   * - write to ID, or to a read-only field
-     - OKAY and no effect
+     - The new offset reaches the aligners and the event numbering in the
+       same crossing. Raising the offset by 1 repeats one event number, with
+       the same cells, and lowering it by 1 skips one, both visible in the
+       frame headers. Every locked lane then reports a delay error, which
+       software clears.
+     -
+   * - the offset broadcast and a slice access on the configuration bus
+     - They never meet. The broadcast follows the CONTROL write within two
+       core cycles, before the bridge can start another access.
+     -
+   * - SRAM write and read
+     - They never meet on one word, because the read address stays 240
+       words behind the write address.
+     -
    * - ``fast_bcr`` in the second cycle of a crossing
-     - ignored apart from setting ``bcr_error``; phase, crossing counter and
-       stream are unchanged
-   * - ``fast_bcr`` during a core reset
-     - ignored
+     - Ignored apart from setting ``bcr_error``. Phase, crossing counter and
+       stream are unchanged. A ``fast_bcr`` held high for two cycles sets
+       ``bcr_error`` in the same way.
+     - ``skew`` (stream, latency and STATUS checked, flag cleared)
+   * - ``fast_bcr`` in the first cycle of a crossing other than crossing 0
+     - The crossing counter restarts at 0.
+     -
+   * - ``fast_bcr`` during a core reset, or before the core has left it
+     - Ignored. The core leaves reset at the third ``core_clk`` edge after
+       ``core_rst_n`` rises, and the first ``fast_bcr`` after that sets the
+       phase.
+     - ``reset_core`` (``fast_bcr`` inside the reset, then a fresh case)
    * - transfer while the core is in reset
-     - ERROR, no effect
+     - ERROR, no effect.
+     - ``reset_core`` (read of ID and write of GAIN1 during the reset)
    * - core reset during a transfer
-     - ERROR; a write that the core half had taken before the reset may
-       have happened, and is then cleared by the reset
+     - ERROR, starting at the first ``hclk`` edge after ``core_rst_n``
+       falls, unless the data phase had already ended. A write that the
+       core had started may have happened, and the reset then clears it. A
+       read that ends with OKAY returns the value from before the reset.
+     - ``reset_core`` (reset started in each of 12 ``hclk`` cycles of a
+       write and of a read, registers at reset values afterwards)
+   * - transfer in the first ``hclk`` cycle after ``core_rst_n`` rises
+     - ERROR, no effect. Transfers are refused for 4 to 5 ``hclk`` cycles
+       after the release, until the core half's ready flag has crossed the
+       synchronizer. Software can read ID until it answers OKAY.
+     - ``reset_core`` (a write across the release is refused with no
+       effect or done, either accepted)
    * - ``hresetn`` during a transfer
-     - the master is in reset too. A request that the core half has already
-       seen completes in the core; no partial address or data is used
+     - The master is in reset too. A request that the core half has already
+       started completes in the core, and one that it has not started is
+       dropped. No partial address or data is used.
+     - ``reset_ahb`` (reset started in each of 12 ``hclk`` cycles of a
+       write and of a read, other registers and the stream unchanged)
+   * - transfer presented while ``hresetn`` is low
+     - Not taken and no effect. The slave drives ``hreadyout`` 1, OKAY and
+       ``hrdata`` 0.
+     -
    * - transfer in the first ``hclk`` cycle after ``hresetn`` rises
-     - accepted and carried out normally
+     - Taken and carried out normally, with one more wait state.
+     - ``reset_ahb`` (a write and a read there, and a read of CONTROL)
+   * - both resets together
+     - Each acts as alone. In either order of release, transfers are
+       refused until the core half has been seen ready after
+       ``core_rst_n`` rises.
+     - every run (both resets at their minimum length, then ID read until
+       OKAY)
+
+The AHB master model of the bench also checks in every run that an ERROR
+response takes two cycles, that IDLE and BUSY get a zero-wait OKAY, that
+``hrdata`` is zero outside a read's data phase, and that ``hreadyout`` and
+``hresp`` are never unknown after reset.
 
 Output stream
 -------------
 
 ``out_lane`` carries one 128-bit stream word in every core cycle. The first
 word of the slot of event ``E`` appears a fixed number of cycles (the
-latency) after a lane with delay 0 presented the word of that crossing. The
-receiver finds the frame of event 2 of every orbit at offset 0 of its slot,
-and each following frame from the cell count ``N`` in the header.
+latency) after a lane with delay 0 presented the word of that crossing.
+After a core reset the lanes carry the idle word until the phase is set and
+``D`` words have been written. The receiver finds the frame of event 2 of
+every orbit at offset 0 of its slot, and each following frame from the cell
+count ``N`` in the header.

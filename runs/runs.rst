@@ -179,14 +179,31 @@ router's own count.
      - 0
      - 4.287 mm², flat skew 1.392 ns
    * - top-15
-     - top GDS, clock balanced on extraction
-     - +0.246
+     - top sign-off, whole, SIGNOFF FAIL on the pending row alone
+     - +0.338
      - 0
-     - +0.119
+     - +0.106
      - 8,235
      - 0
      - 4.287 mm², flat skew 0.425 ns
 
+   * - slice-5
+     - slice sign-off, SIGNOFF PASS
+     - +0.561
+     - 0
+     - +0.155
+     - 0
+     - 0
+     - 16,106 cells, placement density 49.95%
+   * - top-16, slice-6
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +0.338
+     - 0
+     - +0.106
+     - 8,235
+     - 0
+     - 4.287 mm², 98,448 cells all levels
+
 Records: ``slice.rst`` (slice-1 to slice-4), ``top.rst`` (top-study, top-1 to
-top-15), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
-script excerpts of slice-4 and top-12 are in ``excerpts/``.
+top-16), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
+script excerpts of the closing run (slice-6, top-16) are in ``excerpts/``.

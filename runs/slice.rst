@@ -114,3 +114,22 @@ passed, the rest not applicable)::
 The utilization is above the 50% target but inside the 5% that the
 floorplan allows. The static drop is measured from the slice's own pins, so
 it leaves out the top's grid, which the top's run measures.
+
+slice-5 and slice-6
+-------------------
+
+The slice's layout is that of slice-4. Its extraction now follows the PDK's
+rules by corner (maximum, nominal, minimum) with the cut resistances of the
+PDK's nominal technology LEF, in the ECO and final steps and in the timing
+views, which sign-off's extraction also uses. The views' insertion at the
+slow corner moved from 2.024 to 2.223 ns to 2.101 to 2.300 ns, which the
+top's clock balance reads. The bench gained the ``test_mode`` and
+``relock`` runs in the slots of ``slips_c`` and ``lock``.
+
+slice-5 is the sign-off of that slice in the working build, which top-15
+took as its level, and slice-6 that of the clean checkout's ``make
+signoff``. Both gave SIGNOFF PASS with 28 checks and the figures of
+slice-4: setup +0.561 ns, hold +0.155 ns, 5.39 mW, IR drop 0.004%, clock
+latency 2.19 ns, skew 0.182 ns, clock slew 106 ps. One of the slice's 20
+control mutants survives (``u_config.read_strobe`` stuck at 1), which no
+port of the top can show (``tb/mutants.rst``).

@@ -549,3 +549,71 @@ there (``scripts/region_density.py``):
 The overflow lies in the merge, as in every earlier top, and the router
 clears it: 8,235 tracks after the tree at global route, and no violation
 after detailed routing and the ECO.
+
+top-15, sign-off
+----------------
+
+``signoff run signoff/tc_top.toml --record`` on top-15, with slice-5 as its
+level, passed every check but goals, which failed only because the pending
+row for the die area had nothing left under it::
+
+    FAIL  goals        4 of 5 items passed
+            fail pending/die_area_um2: nothing fails under the pending row tc_top:goals:die_area_um2: remove the row
+
+The row went, and with flat timing and the clock targets passing on the
+same parasitics, so did the other two. ``signoff/pending`` was removed.
+Setup +0.338 ns (``u_fast_control.bx_phase`` to the merge's band sum), hold
++0.106 ns, IR drop 0.18% (3.16 mV at the northern SRAM pair), 84.2 mW,
+clock latency 4.81 ns and skew 0.40 ns over the top's registers, clock slew
+109 ps, 0 DRC, LVS clean. Its figures are the record in ``signoff.csv``.
+
+top-16, the closing run
+-----------------------
+
+``make signoff`` from a clean clone of commit 27e5401, with an empty
+``build/``, at 8 threads, took 31 minutes::
+
+    SIGNOFF PASS tc_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS tc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SCAN FLUSH PASS
+    SCAN FLUSH PASS
+    PASS flat timing, ss_100C_1v60, func
+    PASS flat timing, ss_100C_1v60, shift
+    PASS flat timing, ff_n40C_1v95, func
+    PASS flat timing, ff_n40C_1v95, shift
+    PASS clock targets, ss_100C_1v60
+    PASS layout targets
+    signoff: every level and script passed
+
+Every figure equals top-15's and slice-5's, so the layout repeats exactly
+from committed files. The lines are in ``excerpts/signoff_tc_slice.txt``,
+``excerpts/signoff_tc_top.txt`` and ``excerpts/targets_closing.txt``, and
+the README's picture was drawn from this run's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12 (2.92 x 1.75 mm)
+     - top-16 (2.46 x 1.75 mm)
+   * - die area
+     - 5.090 mm²
+     - 4.287 mm²
+   * - top sign-off setup, hold
+     - +0.562 ns, +0.099 ns
+     - +0.338 ns, +0.106 ns
+   * - flat setup, flat hold
+     - +0.092 ns, -0.527 ns
+     - +0.337 ns, +0.061 ns
+   * - insertion, core skew
+     - 6.533 ns, 2.046 ns
+     - 5.257 ns, 0.425 ns
+   * - tap spread, hold buffers
+     - 0.030 ns, 2.49%
+     - 0.029 ns, 0.80%
+   * - IR drop, power
+     - 0.21%, 85.8 mW
+     - 0.18%, 84.2 mW
+   * - wire length
+     - 3.47 m
+     - 3.19 m

@@ -1,0 +1,324 @@
+Integration notes
+=================
+
+``tc_top`` is delivered as one hard block with two asynchronous clock
+inputs, ``core_clk`` at 80 MHz and ``hclk`` at 40 MHz. The input lanes, fast
+control and output lanes run on ``core_clk``, the AHB-Lite slave runs on
+``hclk``, and nine scan chains cover both clocks. The ports and registers
+are specified in :doc:`interface` and the design in :doc:`specification`.
+
+Outline and pins
+----------------
+
+The block is 2,455.02 x 1,746.24 um (4.287 mm²) with its origin at the
+lower left corner. Every signal pin is on met3 on the west and east edges
+and on met2 on the south edge, at a spacing of at least two tracks. The
+north edge has no pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Place (um from the lower left corner)
+   * - west
+     - ``core_clk``, ``core_rst_n``
+     - y 1 to 12, at the southwest corner
+   * - west
+     - ``in_lane[383:288]``, then ``in_lane[95:0]``
+     - y 14 to 682.72, beside the south-west slice
+   * - west
+     - ``fast_bcr``
+     - y 682.72 to 1,063.52, at the band
+   * - west
+     - ``in_lane[191:96]``, then ``in_lane[287:192]``
+     - y 1,063.52 to 1,732.24, beside the north-west slice
+   * - east
+     - ``out_lane[63:0]``
+     - y 4 to 243.65, beside the southern SRAM pair
+   * - east
+     - ``out_lane[127:64]``
+     - y 1,506.35 to 1,742.24, beside the northern SRAM pair
+   * - south
+     - ``hclk``, ``hresetn`` and the other AHB ports
+     - x 1,344.92 to 1,894.97
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x 1,894.97 to 2,445.02
+
+Routing and keep-outs
+---------------------
+
+The slices route on met1 to met4 and the top adds met5, which carries the
+power straps over the whole die and the H-tree's arms over the slices. The
+block uses every layer of the stack over its whole area, so no chip wire
+may cross it, and the chip's wires reach the pins from outside the die
+edge. The block needs no halo of its own: every cell, tap and strap lies
+inside the die.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. Each has met5 straps 3.2 um wide at a
+pitch of 41.19 um, running the whole width of the die, and the chip must
+feed each strap at both ends, on the west and east edges (84 points a net,
+listed in ``power_sources.toml`` of the top's layout build). Static IR drop
+is shared out between the levels: 2% of the supply for the top and 1% for
+the slice, inside the specification's 3% a rail. At the workload's power,
+with each SRAM taken as 5 mW, the measured drops are 0.18% at the top
+(3.16 mV, at the northern SRAM pair) and 0.004% inside the slice (runs
+top-16 and slice-6). The block takes 84.2 mW at the typical corner on the
+workload (top-16).
+
+Clock
+-----
+
+``core_clk`` enters at the southwest corner and is taken as driven by a
+``sky130_fd_sc_hd__clkbuf_8``. The block's own tree brings it to every flop
+and macro clock pin within 5.257 ns at ss_100C_1v60 with the late derate,
+and the core flops lie within 0.425 ns of each other. The four taps of the
+H-tree, one at each slice's clock pin, arrive within 0.029 ns of each other
+(``make clock-targets``, top-16). The tap positions and arrivals, and the
+scripts that build and balance the tree, are part of the hand-off.
+``hclk`` enters on the south edge and reaches its 71 flops in about 1.46 ns
+at ss_100C_1v60.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into ``build/handoff/`` and
+lists them with their sizes and MD5 sums in ``manifest.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout. The top's holds the slice's layout and the SRAMs'.
+   * - LEF
+     - the abstract, with pins, obstructions and supply pins on their layers
+   * - Liberty
+     - one file a corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each
+       written with that corner alone loaded, with the insertion of the
+       block's own tree. The top's models rest on the SRAM's typical view.
+   * - netlist
+     - the final gate netlist, without and with supply pins
+   * - SPEF
+     - the sign-off extraction, one file a corner
+   * - SDC
+     - the constraints of ``func`` and ``shift`` with the files that they
+       source
+   * - clock
+     - the H-tree and balance scripts and the tap report of the routed tree
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum length
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - at any time, synchronized inside the block
+     - 8 ``hclk`` cycles (200 ns in function)
+   * - ``hresetn``
+     - asynchronous, active low
+     - on an ``hclk`` edge, within the AHB input budget
+     - 8 ``hclk`` cycles (200 ns in function)
+
+Both clocks must run while either reset is asserted. The minimum length
+covers two synchronizer stages of the slower clock, the registered reset
+tree and the bridge handshake, and it is counted in clock cycles.
+
+At power-up the chip brings the block up in this order:
+
+#. Assert ``core_rst_n`` and ``hresetn`` together, with both clocks running,
+   for at least the minimum length.
+#. Release the two resets, in either order.
+#. Read ID until it answers OKAY. The core leaves reset at the third
+   ``core_clk`` edge after ``core_rst_n`` rises, and the slave refuses
+   transfers with ERROR until the bridge has seen the core ready.
+#. Write the GAIN, THRESHOLD and CONTROL registers. Back to back, a write
+   takes 10 ``hclk`` cycles (250 ns), so the 96 cell registers and CONTROL
+   take about 24 µs.
+#. Send ``fast_bcr`` in the first cycle of crossing 0. It sets the crossing
+   phase, and STATUS bit 0 reads 1 from then on.
+#. The output lanes carry the idle word until the phase is set and the
+   buffer has filled, which STATUS bit 2 shows.
+
+Either reset can later be asserted alone. What each does to the block is
+given in the specification (Clocks, resets and modes), and the outcome of
+transfers around each reset in the interface (Requests that meet).
+
+With ``test_mode`` at 1 the reset registers are bypassed, so ``core_rst_n``
+drives the core's flops and ``hresetn`` the core half of the bridge
+directly. Both resets must therefore be held high during shift, as the scan
+flush (``make scan-flush-top``) holds them.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 26 28
+
+   * - Chain
+     - Ports
+     - Clock
+     - Passes through
+     - Flops
+   * - 0 to 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``core_clk``
+     - chain ``k mod 2`` of slice ``k / 2`` (``u_slice0`` to ``u_slice3``)
+     - 2,413 or 2,414 (849 or 850 of the top's, 1,564 of the slice's)
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - no slice
+     - 71 (45 in the AHB slave, 26 in the bridge's AHB half)
+
+The chains are stitched by location after the first global placement. The
+top's flops of a core chain can stand ahead of its slice, behind it or on
+both sides, and the stitched order is written to ``scan_order.txt`` in the
+top's layout reports. No chain hands a synchronizer's first stage to a port
+or to a slice. The SRAM macros are not on any chain.
+
+Shift mode needs ``scan_en`` and ``test_mode`` at 1 and both clock pins at
+20 MHz (50 ns). ``scan_en`` selects the scan input of every flop and drives
+the scan enable of every clock gate (``sky130_fd_sc_hd__sdlclkp``), so all
+gated clocks run. ``constraints/tc_top.shift.sdc`` sets both clocks to 50 ns,
+holds ``scan_en`` and ``test_mode`` at 1 by case analysis, and takes the
+same port budgets as function. The functional constraints hold both
+controls at 0. No capture mode is constrained on its own. At 50 ns a bit,
+one load of the longest chain (2,414 flops) takes 120.7 µs.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the block's
+registers, so the chip's clock distribution up to the block's clock pins is
+outside it. Each input is timed as driven by ``sky130_fd_sc_hd__buf_4``
+(``sky130_fd_sc_hd__clkbuf_8`` for the clocks), each output drives 20 fF,
+and the transition limit is 1.5 ns. The same budgets hold in both modes,
+and sign-off checks each port against them in each mode. The last two
+columns give what is left inside the block for setup, after the budget and
+the 0.4 ns setup uncertainty. Cell and wire delays carry a 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - Budget max / min (ns)
+     - Left in function (ns)
+     - Left in shift (ns)
+   * - ``in_lane``, ``fast_bcr``
+     - ``core_clk``
+     - input 5.0 / 0.0
+     - 7.1
+     - 44.6
+   * - ``out_lane``
+     - ``core_clk``
+     - output 5.6 / 0.0
+     - 6.5
+     - 44.0
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``hwdata``, ``hready``
+     - ``hclk``
+     - input 12.5 / 0.0
+     - 12.1
+     - 37.1
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     - output 12.5 / 0.0
+     - 12.1
+     - 37.1
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - ``core_clk``
+     - input 5.0 / 0.0
+     - 7.1
+     - 44.6
+   * - ``scan_in[8]``
+     - ``hclk``
+     - input 5.0 / 0.0
+     - 19.6
+     - 44.6
+   * - ``scan_out[7:0]``
+     - ``core_clk``
+     - output 5.6 / 0.0
+     - 6.5
+     - 44.0
+   * - ``scan_out[8]``
+     - ``hclk``
+     - output 5.6 / 0.0
+     - 19.0
+     - 44.0
+
+``core_rst_n`` is asynchronous and reaches only synchronizer clears and, in
+test mode, the reset multiplexers, so it has a 12.5 ns bound from the port
+and no hold check. ``hresetn`` is an AHB input like the others, and its path
+to the clear of the core half's synchronizer is bounded to one ``hclk``
+period (25 ns). The bridge's paths between the clocks are bounded to one
+core period (12.5 ns) inside the block and ask nothing of the chip.
+
+Flat timing across both levels, on the sign-off parasitics of both, meets
+every budget in both modes: the worst setup slack is +0.337 ns at
+ss_100C_1v60 and the worst hold slack +0.061 ns at ff_n40C_1v95, on a path
+from ``scan_in[6]`` to the first flop of its chain (run top-16).
+
+AHB slave
+---------
+
+The slave answers in a 4 KB window (``haddr[11:0]``), and the chip's address
+decoder drives ``hsel``. ``hready`` must be the bus's combined ready, and
+``hreadyout`` goes to the bus's ready multiplexer. ``hburst`` and ``hprot``
+are not used and can be tied. Every register access crosses into the core
+through the bridge and holds the bus for several wait states, so the slave
+suits configuration and status, not bulk data. A write has reached its
+register by the time its OKAY response ends.
+
+The register map, the wait states and the responses to unsupported
+transfers are given in the interface (AHB-Lite slave, Register map).
+
+SRAM timing view
+----------------
+
+The buffer's four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros have a
+typical Liberty view (tt_025C_1v80) only. At ss_100C_1v60 and ff_n40C_1v95
+sign-off times them with that view and a derate of 10% either way, twice
+the cells' 5%. The view limits transitions on the address and mask pins to
+0.04 ns, which no cell of the library can drive, so those pins are held to
+the block's 1.5 ns limit instead.
+
+The following figures therefore rest on the typical view and are
+estimates:
+
+- setup and hold at the slow and fast corners on paths into the macros
+  (write data, write address and controls on port 0, and the read address
+  on port 1)
+- setup and hold at those corners from the read data of port 1 to the
+  capture flops beside the macros, which get about half a cycle because
+  read data comes after the falling edge
+- the macros' own setup and hold checks at their pins
+- the clock arrivals at the macros' clock pins, whose load comes from the
+  same view
+
+The block's power figure takes each macro at 5 mW, a value given to
+sign-off and not taken from the view.
+
+Open items
+----------
+
+Nothing is open against the specification's targets. The SRAM's
+typical-only view makes every figure on paths through the macros an
+estimate, as listed above.
