@@ -369,8 +369,9 @@ whole, with the slice's passing run (slice-4) as its level, gave::
 Its figures: setup slack +0.562 ns (ss), hold +0.099 ns (ff), static IR drop
 0.21% with the met5 feed points at both die edges, 85.8 mW with the SRAMs at
 5 mW each, clock latency 6.01 ns and skew 0.62 ns over the top's own
-registers, clock slew 116 ps, utilization 57.4%. The full lines are in
-``excerpts/signoff_tc_top.txt``.
+registers, clock slew 116 ps, utilization 57.4%. Its lines in
+``excerpts/signoff_tc_top.txt`` were replaced by those of the closing run
+(top-16) and stand in the repository's history.
 
 The flat scripts on its parasitics still miss, as in top-11: hold -0.527 ns
 (ss) and -0.295 ns (ff) on the five ``scan_in`` ports' first flops, flat
