@@ -410,7 +410,15 @@ one site column change it by (0.26 points). The routed figure, with the
 clock tree, repairs and taps, is reported beside it.
 
 The top's die is at most 4.4 mm². The floorplan document derives its size
-from the slices, the SRAMs, the band, the top region and the channels.
+from the slices, the SRAMs, the band, the top region and the channels. The
+slices stand in a 2 x 2 grid at the west end with the merge in the band
+between their rows, and the SRAMs in a north-east and a south-east pair
+with the top's own logic between them, level with the band. ``core_clk``
+enters at the southwest corner and reaches the slices through an H-tree
+with one tap a slice, and the top's own registers and the SRAMs through a
+branch that is balanced to the slices' registers. Every flop and macro
+clock pin is reached within 6.0 ns at ss_100C_1v60, the core flops lie
+within 0.7 ns of each other and the taps within 0.15 ns.
 
 RTL freeze
 ----------
