@@ -204,7 +204,7 @@ router's own count.
      - 0
      - 4.287 mm², 98,448 cells all levels
 
-Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-4), ``top.rst`` (top-study, top-1 to
+Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-6), ``top.rst`` (top-study, top-1 to
 top-16), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
 script excerpts of the closing run (slice-6, top-16) are in ``excerpts/``,
 with top-12's target script lines in ``excerpts/targets_top12.txt``.
