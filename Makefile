@@ -38,7 +38,7 @@ SLICE := $(BUILD)/tc_slice
 SLICE_FLOW_SDC := constraints/tc_slice.flow.sdc
 SLICE_SDC_FILES := $(wildcard constraints/tc_slice.*.sdc)
 SLICE_FLOOR_SCRIPTS := flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl
-SLICE_PLACE_SCRIPTS := flow/slice/settings.tcl flow/slice/place.tcl flow/slice/checks.tcl flow/common/scan_stitch.tcl
+SLICE_PLACE_SCRIPTS := flow/slice/settings.tcl flow/slice/place.tcl flow/slice/checks.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 .PHONY: synth-slice floorplan-slice place-slice equivalence-slice early-slice check-floorplan-slice check-density-bad ci-slice clean-slice
 synth-slice: $(SLICE_SYNTH)/tc_slice.v

@@ -19,6 +19,23 @@ write_db $results/3_global_place.odb
 source flow/common/scan_stitch.tcl
 write_db $results/4_stitch.odb
 
+# spare groups on a 4 x 4 grid over the core, whose centre stays free for
+# the clock root. They join no chain, since the chains are already stitched.
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set pitch_x [expr {[ord::dbu_to_microns [$core dx]] / $spare_grid}]
+set pitch_y [expr {[ord::dbu_to_microns [$core dy]] / $spare_grid}]
+set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+for {set row 0} {$row < $spare_grid} {incr row} {
+  for {set column 0} {$column < $spare_grid} {incr column} {
+    insert_spare_group [format "spare_core_g%02d" [expr {$row * $spare_grid + $column}]] \
+      [expr {$core_x + ($column + 0.5) * $pitch_x}] [expr {$core_y + ($row + 0.5) * $pitch_y}] $clock_net
+  }
+}
+global_connect
+
 # port buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -30,6 +47,7 @@ detailed_placement
 write_db $results/5_place.odb
 write_def $results/5_place.def
 write_verilog $results/5_place.v
+write_spare_report $reports/spares.txt [list [list $core_x $core_y [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]]
 
 # placed timing
 estimate_parasitics -placement

@@ -44,6 +44,9 @@ set scan_chains 2
 set place_density 0.60
 set place_seed 1
 
+# spare groups: a 4 x 4 grid at about 156 um pitch
+set spare_grid 4
+
 # clock tree and repair
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}

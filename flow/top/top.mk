@@ -31,7 +31,7 @@ picture-top: $(TOP_PLAN)/congestion.png
 TOP := $(BUILD)/tc_top
 TOP_FLOW_SDC := constraints/tc_top.flow.sdc
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/libraries.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
-  flow/top/global_route.tcl flow/common/scan_swap.tcl flow/top/scan.tcl flow/top/scan_stitch.tcl
+  flow/top/global_route.tcl flow/common/scan_swap.tcl flow/top/scan.tcl flow/top/scan_stitch.tcl flow/common/spares.tcl
 TOP_FLOW_DENSITY ?= 0.55
 TOP_HOLD_MARGIN ?= 0.1
 TOP_ROUTE_ITERATIONS ?= 40
@@ -107,3 +107,9 @@ picture-route-top: $(TOP)/9_final.def flow/top/layout_picture.tcl
 picture-clock-top: $(TOP)/9_final.def flow/top/clock_picture.tcl
 	LAYOUT_DEF=$(TOP)/9_final.def PICTURE=doc/tc_top_clock.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/clock_picture.tcl > $(TOP)/clock_picture.log 2>&1
+
+# small picture of the routed top with its spare groups marked
+.PHONY: picture-spares-top
+picture-spares-top: $(TOP)/9_final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
+	  --lef $(SLICE_VIEWS)/tc_slice.lef --out doc/tc_top_spares.png
