@@ -16,4 +16,5 @@ set_max_transition 1.5 [current_design]
 # corner, which is about 120 ps at the typical one.
 set_max_transition 0.18 -clock_path [all_clocks]
 
+source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]

@@ -8,11 +8,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk hclk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.02 [all_outputs]
-
+# the modes set the drivers before this file, so that the reference
+# register below is chosen with the clock ports' drivers in place
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ahb_outside [at_mean_arrival hclk]

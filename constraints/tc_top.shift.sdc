@@ -11,4 +11,5 @@ set_case_analysis 1 [get_ports test_mode]
 # so those pins are held to the design's limit instead.
 set_max_transition 1.5 [current_design]
 
+source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]

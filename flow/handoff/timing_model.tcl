@@ -7,14 +7,6 @@ read_liberty $::env(SRAM_LIB)
 read_db $::env(HANDOFF_DB)
 set design [[ord::get_db_block] getName]
 
-# The chip drives and loads the ports with its own cells, so the driving cells
-# and loads of the sign-off constraints are skipped while they are read. A
-# timer may otherwise count the driving cell into every arc of the model.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-rename set_load {}
-proc set_load {args} {}
-
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,4 +1,9 @@
-source flow/common/extraction.tcl
+# the hand-off's clock view keeps extraction.tcl beside this file
+set extraction_script [file join [file dirname [info script]] extraction.tcl]
+if {![file exists $extraction_script]} {
+  set extraction_script [file join [file dirname [info script]] .. common extraction.tcl]
+}
+source $extraction_script
 
 # The slice's registers are clocked at its pin's arrival plus the insertion
 # that its view gives by the slew at the pin. The view's figure is nominal,
