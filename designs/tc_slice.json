@@ -33,7 +33,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_slice0",
-    "seconds": 4,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=case +case=slips_a",

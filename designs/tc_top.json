@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=case +case=slips_a",

@@ -39,3 +39,14 @@ the top.
 
 The slice count rose to 16,152 after the aligner's search rule was settled,
 which is the count of the placed slice in ``runs/runs.rst``.
+
+Area recovery in the top was considered after release 1.0 and not taken.
+Both folds already use both cycles of an event (sums 0 to 3 in one cycle,
+4 to 7 in the other), and no code is decoded by both, so a narrower fold
+would need more accumulator flops and band wires than it saves. The slices'
+coarse sums must be carried through the merge's stages for the three events
+in flight, because the slices' ports already hold a later event when a fold
+starts. The realistic saving was therefore about 1,000 cells (3% of the
+top's 34,027), and the die's width is set by the slices, channels, corridor
+and macros, none of which depends on the top's logic. Only the band's routed
+height could give area, and a smaller fold does not shorten it.
