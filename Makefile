@@ -76,6 +76,15 @@ check-density-bad: $(SLICE)/2_floorplan.def
 	! python3 scripts/layout_targets.py --slice-floorplan-def $(BUILD)/density_bad/2_floorplan.def \
 	  --slice-lef $(SLICE_VIEWS)/tc_slice.lef --report $(BUILD)/density_bad/layout_targets.rpt
 
+# the floorplan check must fail on a spare flop whose scan enable is cut
+.PHONY: check-spares-bad
+check-spares-bad: $(SLICE)/5_place.def
+	mkdir -p $(BUILD)/spares_bad
+	sed 's/ ( spare_core_g00_sdfrtp_2_0 SCE )//' $< > $(BUILD)/spares_bad/5_place.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/spares_bad/5_place.def --floorplan-def $(SLICE)/2_floorplan.def \
+	  --settings flow/slice/settings.tcl > $(BUILD)/spares_bad/check.log
+	grep "^FAIL spare flop spare_core_g00_sdfrtp_2_0 has its scan enable not tied low" $(BUILD)/spares_bad/check.log
+
 ci-slice: place-slice equivalence-slice early-slice check-floorplan-slice
 
 clean-slice:

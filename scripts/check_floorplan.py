@@ -241,7 +241,17 @@ def check_chains(design, chains):
             length += 1
             net = pins_of.get((instance, "Q"))
         print(f"chain {chain}: {length} flops")
-    missing = flops - on_chain
+    # spare flops stay off the chains with their scan enable tied low
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    for spare in sorted(spares & on_chain):
+        faults.append(f"spare flop {spare} is on a chain")
+    for spare in sorted(spares):
+        enable = design["nets"].get(pins_of.get((spare, "SCE")), [])
+        if not any(pin == "LO" and "conb" in cells.get(instance, "") for instance, pin in enable):
+            faults.append(f"spare flop {spare} has its scan enable not tied low")
+    if spares:
+        print(f"spare flops: {len(spares)}, on no chain")
+    missing = flops - on_chain - spares
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     return faults

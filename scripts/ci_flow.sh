@@ -33,6 +33,7 @@ step "slice early sign-off" make early-slice
 step "slice floorplan check" make check-floorplan-slice
 step "floorplan check on a bad floorplan" bad_floorplan_fails
 step "placement density on a cut core" make check-density-bad
+step "floorplan check on a spare flop with its scan enable cut" make check-spares-bad
 step "slice scan flush" make scan-flush-slice
 step "scan flush on a cut chain" make scan-flush-bad
 step "top placement" make place-top SLICE_VIEW_STAGE=5_place

@@ -11,7 +11,7 @@ import time
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 BUFFER_CELL = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[a-z0-9]*_\d+$")
-INVERTER_CELL = re.compile(r"__(inv|clkinv)[a-z0-9]*_\d+$")
+INVERTER_CELL = re.compile(r"__(inv|clkinv|bufinv)[a-z0-9]*_\d+$")
 RESET_PINS = ("RESET_B", "SET_B")
 MARKER_START = 8
 MARKER_BITS = 32
@@ -241,6 +241,7 @@ class Tracer:
         self.connectivity = {}
         self.cache = {}
         self.missing = {}
+        self.spares = {}
 
     def of(self, module_name):
         if module_name not in self.connectivity:
@@ -304,9 +305,12 @@ class Tracer:
                 outputs = self.modules[cell].bits("scan_out")
                 net = pins["scan_out"][outputs.index(port_bit("scan_out", inner_chain))]
             results.append({"elements": elements, "length": length, "inverted": inverted, "faults": faults})
-        missing = [canonical(name) for name in connectivity.scan_flops if name not in used]
+        # spare flops stand on no chain by design
+        unused = [canonical(name) for name in connectivity.scan_flops if name not in used]
+        missing = [name for name in unused if not name.startswith("spare_")]
         self.cache[module_name] = results
         self.missing[module_name] = missing
+        self.spares[module_name] = len(unused) - len(missing)
         return results
 
     def scan_width(self, module_name):
@@ -461,6 +465,9 @@ def main():
     print(f"netlists read and traced in {time.time() - started:.1f} s")
 
     failures = 0
+    for name, spares in sorted(tracer.spares.items()):
+        if spares:
+            print(f"{name}: {spares} spare flops on no chain")
     for name, missing in sorted(tracer.missing.items()):
         if missing:
             failures += 1
