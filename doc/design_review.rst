@@ -175,3 +175,78 @@ testbench run (``+test=NAME``) or the flow run that covers it.
      - the floorplan document's size table; the top floorplan check holds
        every macro's orientation and the pairs' clearance of the band, and
        fails on a mirrored macro in CI
+
+Spare cells and later changes
+-----------------------------
+
+Before release 1.1 the spare-cell plan and the effect of later changes on
+scan were reviewed in the same way, by reading the release 1.0 floorplan,
+its sign-off configuration and the sign-off notes. The closing run of
+release 1.1 is slice-8 and top-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - medium
+     - A change that removes or adds top flops shortens or lengthens chains
+       0 to 7 (2,413 or 2,414 flops), which changes what ``scan_out`` shows
+       and the test program.
+     - A change that moves flops reissues the chain lengths in the
+       integration notes and the scan view, and the scan flush runs again.
+       The spare flops join no chain, so release 1.1 keeps release 1.0's
+       chains.
+     - scan flush of both levels on the final netlists of every release
+       (9 of 9 and 2 of 2 chains in slice-8 and top-18)
+   * - DR-22
+     - high
+     - Spare flops and a spare clock gate with their clock pins tied low
+       are registers with a constant clock, which the timer reports as
+       unclocked, so sign-off's constrained check fails at both levels.
+     - The spare flops and clock gate are ordinary sinks of ``core_clk``,
+       not dont_touch, with ``D``, ``SCD``, ``SCE`` and ``GATE`` low and
+       reset inactive. Only the logic spares are dont_touch.
+     - sign-off of both levels with the spares in (slice-7, top-17,
+       slice-8, top-18); ``make clock-targets`` with the spare flops among
+       the sinks
+   * - DR-23
+     - low
+     - A group placed and fixed by script is never legalized, so its
+       ``conb_1`` can abut a neighbour and break the kit's npc.2 rule.
+     - Groups are created after global placement and legalized with the
+       rest, with one free site on each side of ``conb_1``.
+     - DRC of both levels (slice-8, top-18)
+   * - DR-24
+     - medium
+     - A 3 x 3 grid on the slice's 622.84 um core reaches 146.8 um only in
+       a straight line. A fix is routed Manhattan, up to 207.6 um to a
+       corner, and the centre group would sit under the clock tap.
+     - A 4 x 4 grid at 155.7 um pitch, 16 groups and 1.5% of the slice,
+       with the centre left to the clock root.
+     - the slice's ``spares.txt``: 16 groups, 240 cells, largest routed
+       distance 162.1 um (slice-7, slice-8)
+   * - DR-25
+     - medium
+     - A grid over the band and the top region leaves the read strips,
+       which hold the read capture and output registers, at least 400 um
+       from a group.
+     - A row of four groups along each read strip. The lane strips and
+       channels hold repeaters only and get no groups.
+     - the top's ``spares.txt``: 50 groups, 750 cells, largest routed
+       distance 167.7 um (top-17, top-18)
+   * - DR-26
+     - medium
+     - Counting the spares in the slice's 50% moves it to 50.34%, and
+       resizing the core for them moves it to 49.61%, both outside the
+       band that the specification allows.
+     - The 50% stays the placement density of the synthesized netlist,
+       before buffers and spares. The slice and die keep release 1.0's
+       outline, taps and feed points, and the routed utilization is
+       reported with the spares.
+     - ``make layout-targets`` with the spares in (top-18)

@@ -333,6 +333,105 @@ kit's 15 um of a tap. Every gap between a macro and the core edge, or
 between two macros, is either zero or wider than 14 um, since shorter rows
 get no tap.
 
+Spare cells
+-----------
+
+Both levels carry spare groups in their base layers, so that a later
+change can be made in metal only. A group is 15 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - the group's own tie, ``LO`` and ``HI``
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - inputs low, outputs open, dont_touch
+   * - ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``buf_4``, ``clkbuf_4``
+     - 1 each
+     - inputs low, outputs open, dont_touch
+   * - ``sdfrtp_2``
+     - 2
+     - ``CLK`` on ``core_clk``, ``D``, ``SCD`` and ``SCE`` low,
+       ``RESET_B`` high, ``Q`` open
+   * - ``sdlclkp_2``
+     - 1
+     - ``CLK`` on ``core_clk``, ``GATE`` and ``SCE`` low, ``GCLK`` open
+
+The flops and the clock gate are ordinary sinks of the clock tree and are
+not dont_touch, because the tree builder will not reach a sink through a
+dont_touch cell, and a flop with a constant clock would be an untimed
+register. They are on no scan chain, since the groups are inserted after
+the chains are stitched. Each group is created at its grid point after the
+first global placement and is legalized with the rest of the cells, with
+one free site on each side of ``conb_1``.
+
+A fix made with a spare is routed Manhattan, so the reach of a grid is the
+routed length from the farthest point to its nearest group. Both levels'
+grids are chosen for a reach of about 160 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Region
+     - Grid
+     - Groups
+     - Reach of the grid (um)
+   * - slice core
+     - 4 x 4 at the centres of 155.7 x 155.7 cells
+     - 16
+     - 155.7 (half a pitch each way)
+   * - band
+     - corners and centres of 5 x 1 cells of 249.0 x 340.8, 20 inside
+       the band's edges
+     - 17
+     - 147.4 (a quarter of width plus height)
+   * - top region
+     - corners and centres of 3 x 3 cells of 360.0 x 275.1, 20 inside
+       its edges
+     - 25
+     - 158.8
+   * - read strips
+     - four on each strip's axis, 254.8 apart
+     - 8
+     - 149.9 (half a pitch plus half the strip)
+
+A square grid of pitch *p* reaches *p* at its cells' corners, so the
+slice's grid of four by four just meets the reach, and its centre is left
+to the clock root. In the top, groups at the corners and the centres of a
+grid's cells reach a quarter of a cell's width plus height, and
+``flow/top/place.tcl`` takes the fewest cells that keep this within
+160 um. Neighbouring groups there stand about 225 um apart. The read strips
+hold the read capture and output registers, more than 400 um from the
+nearest group of the top region, so they have a row of their own.
+
+The west channel, the lane strips, the plain channels, the corridor, the
+SRAM column gaps and the east strip hold repeaters only and get no groups.
+A slice holds 240 spare cells (1.5% of its 16,152) and the top 750 (2.2% of
+its own 34,027). The slice's 50% stays the placement density of the
+synthesized netlist, before buffers and spares, so the slice, the die, the
+taps and the supply feed points are those of release 1.0.
+
+The placement stage of each level writes ``spares.txt`` in its reports:
+every spare instance with its cell and place, the count by cell, each
+group's centre, and the largest routed distance from a logic cell of the
+logic regions to its nearest group's centre. In top-17 and slice-7 that
+distance is 167.7 um in the top (a repair buffer at the top region's north
+edge) and 162.1 um in the slice (a port buffer at the core's edge).
+
+.. figure:: tc_top_spares.png
+   :width: 100%
+
+   The routed top (top-17) with each spare group marked by a red square,
+   over the standard cells' area by 4 um pixel, from
+   ``make picture-spares-top``.
+
 Clock tree
 ----------
 

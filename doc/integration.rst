@@ -102,17 +102,137 @@ lists them with their sizes and MD5 sums in ``manifest.txt``:
      - the abstract, with pins, obstructions and supply pins on their layers
    * - Liberty
      - one file a corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each
-       written with that corner alone loaded, with the insertion of the
-       block's own tree. The top's models rest on the SRAM's typical view.
+       written from the views SDC with that corner alone loaded, with the
+       insertion of the block's own tree. The top's models rest on the
+       SRAM's typical view.
    * - netlist
      - the final gate netlist, without and with supply pins
    * - SPEF
      - the sign-off extraction, one file a corner
    * - SDC
-     - the constraints of ``func`` and ``shift`` with the files that they
+     - the constraints of ``func`` and ``shift``, the views SDC, at the top
+       the layout's SDC (``tc_top.flow.sdc``), and the files that they
        source
    * - clock
-     - the H-tree and balance scripts and the tap report of the routed tree
+     - the clock view of the top: the H-tree and balance scripts with every
+       script that they source, the placed top as DEF, a run script and the
+       tap report of the routed tree
+
+Views SDC
+---------
+
+The timing views of each level are written from its views SDC
+(``tc_slice.views.sdc``, ``tc_top.views.sdc``). Each holds the functional
+mode's clocks, uncertainties and case analysis and sources the level's port
+budgets, but has no ``set_driving_cell`` and no ``set_load``. The drivers and
+loads of sign-off stand in ``tc_top.drivers.sdc`` and
+``tc_slice.drivers.sdc``, which only the ``func``, ``shift`` and layout
+constraints source. A driving cell in the views SDC would be taken from the
+slow library and counted into every arc of every corner's model.
+
+The top's models leave the clock uncertainty to the chip. Their setup and
+hold arcs include the block's 5% derate, and their delay arcs (clock to
+output) are written without it, so the chip's own derate applies to them.
+``make model-check`` compares the models with flat timing of the routed
+design at ss_100C_1v60 and ff_n40C_1v95, at zero input slew and no load
+beyond the pin's own, and fails where a port group's worst bit differs by
+more than 50 ps. On release 1.0's build every group of the top's own ports
+agrees within 5 ps. ``in_lane`` reaches into the slices through the slice's
+view, and its worst hold requirement in the model is 53 ps smaller than in
+flat timing at ss_100C_1v60 (33 ps at ff_n40C_1v95), so the check fails
+there (``runs/handoff_1_1.rst``).
+
+Clock view
+----------
+
+The clock view rebuilds the top's clock tree from the placed top as the
+flow's tree step does, and writes the tap report. Besides the clock
+scripts and the placed top (``5_place.def``) it holds the flow's run-time
+copies of the SRAM's LEF and Liberty, because the tree builder's trial
+repair sees the address pins' transition limit that the copies leave out.
+It reads nothing else but the hand-off, the PDK and the platform. Run it
+from any folder with the layout tool of ``tools/README.rst``, since the
+balance uses a command of that tool's own:
+
+.. code-block:: sh
+
+   PDK_ROOT=/opt/pdk PLATFORM_DIR=$FLOW_HOME/platforms/sky130hd \
+   RESULTS_DIR=. REPORTS_DIR=reports THREADS=4 \
+   <layout tool> -threads 4 -exit HANDOFF/tc_top/clock/clock_run.tcl
+
+``HANDOFF`` is the hand-off's folder, which must keep its ``tc_slice`` and
+``tc_top`` folders side by side. The run writes ``reports/clock_taps.txt``
+and the rebuilt top as ``6_clock.def``. The layout's SDC sources the
+sign-off installation's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, so that file must be present too.
+
+``make handoff-clock-check`` copies the hand-off into an empty folder, runs
+the clock view there and compares its report with the routed tree's and
+with the tree step's database, reported again with the same estimates. It
+fails if a report cannot be read or a tap is lost or moved. On release
+1.0's build the taps' positions and the hand-built trunk, H and branch
+matched. The top's own tree did not, because the tree builder's
+timing-driven choices depend on what a DEF does not keep of the database
+(the order of the cells and their locked status). The top's registers came out 64 ps later on the mean, the
+balance took a coarser delay cell, and the taps are 139 ps later than in
+the tree step (``runs/handoff_1_1.rst``). From the flow's database the same
+run repeats the tree step exactly. The tap report in the hand-off is that
+of the routed tree, on extracted parasitics.
+
+Engineering changes
+-------------------
+
+From release 1.1 both levels carry spare cells in their base layers, so
+that a change after hand-off can be made in metal only. Each spare group
+holds a ``conb_1`` tie, two each of ``nand2_2``, ``nor2_2`` and ``inv_2``,
+one each of ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``buf_4`` and
+``clkbuf_4``, two ``sdfrtp_2`` flops and one ``sdlclkp_2`` clock gate. The
+logic cells have their inputs tied low, open outputs and dont_touch. The
+flops and the clock gate are clocked by ``core_clk`` through the tree, with
+their data, scan and gate inputs low and their resets high, and are on no
+scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Where
+     - Groups
+     - Place
+   * - each slice
+     - 16
+     - a 4 x 4 grid over the core, about 156 um apart, the centre left to
+       the clock root
+   * - band
+     - 17
+     - corners and centres of a 5 x 1 grid over the merge
+   * - top region
+     - 25
+     - corners and centres of a 3 x 3 grid over the packer and registers
+   * - read strips
+     - 8
+     - four along each strip, beside the read capture registers
+
+Every logic cell lies within about 160 um of routed wire from a group
+(167.7 um in the top and 162.1 um in the slice, top-17 and slice-7). The
+channels and lane strips hold repeaters only and have no groups. The
+instance names start with ``spare_``, and the hand-off's ``spares.txt`` of
+each level lists every spare cell with its place.
+
+A metal-only change is made on the routed database of the release:
+
+#. The changed RTL is synthesized, and the new gates are mapped onto
+   spares near the registers that they feed. The changed netlist must be
+   proven equivalent to the changed RTL before any wire is touched.
+#. On the routed database, the spares are reconnected and every net whose
+   pins changed loses its wires. Only those nets are routed again, with
+   incremental global routing and the detailed router. No cell moves and
+   no cell is added, so fill stays where it is.
+#. The changed database is extracted and timed at every corner, and the
+   ECO's own sign-off configuration compares it with release 1.1 in its
+   frozen check: the same cells in the same places, fill included, and
+   the same ports, pins and outline, so that only the metal and via
+   layers differ.
 
 Resets
 ------

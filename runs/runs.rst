@@ -203,8 +203,24 @@ router's own count.
      - 8,235
      - 0
      - 4.287 mm², 98,448 cells all levels
+   * - slice-7
+     - slice sign-off with 16 spare groups, all checks but the record
+     - +0.452
+     - 0
+     - +0.169
+     - 0
+     - 0
+     - 18,277 placed cells (240 spare), 207,714 um²
+   * - top-17
+     - top sign-off with 50 spare groups, all checks but the record and level
+     - +0.460
+     - 0
+     - +0.099
+     - 8,937
+     - 0
+     - 4.287 mm², 48,574 placed cells (750 spare), 517,656 um²
 
-Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-6), ``top.rst`` (top-study, top-1 to
-top-16), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
+Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-8), ``top.rst`` (top-study, top-1 to
+top-18), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
 script excerpts of the closing run (slice-6, top-16) are in ``excerpts/``,
 with top-12's target script lines in ``excerpts/targets_top12.txt``.

@@ -1,31 +1,31 @@
 name,figure,value
 tc_slice,bench_cycles_per_event,2
 tc_slice,bench_latency_cycles,272
-tc_slice,cell_area_um2,204496
+tc_slice,cell_area_um2,207714
 tc_slice,core_area_um2,387955
 tc_slice,die_area_um2,394233
 tc_slice,excepted_endpoints,0
 tc_slice,exceptions,4
-tc_slice,hold_slack_ns,0.154582
+tc_slice,hold_slack_ns,0.168608
 tc_slice,period_ns,12.5
-tc_slice,power_mw,5.38616
-tc_slice,setup_slack_ns,0.560531
+tc_slice,power_mw,5.78014
+tc_slice,setup_slack_ns,0.452371
 tc_slice,synth_cells,16152
 tc_slice,timed_endpoints,19472
-tc_slice,wire_length_um,746288
+tc_slice,wire_length_um,755713
 tc_top,bench_cycles_per_event,2
 tc_top,bench_latency_cycles,272
-tc_top,cell_area_um2,487520
+tc_top,cell_area_um2,517656
 tc_top,core_area_um2,4.28705e+06
 tc_top,die_area_um2,4.28705e+06
-tc_top,excepted_endpoints,13918
+tc_top,excepted_endpoints,13906
 tc_top,exceptions,11
-tc_top,hold_slack_ns,0.105959
+tc_top,hold_slack_ns,0.098792
 tc_top,latency_spread_cycles,0
 tc_top,max_delays_ns,37.5
 tc_top,period_ns,12.5
-tc_top,power_mw,84.2191
-tc_top,setup_slack_ns,0.33825
+tc_top,power_mw,88.5538
+tc_top,setup_slack_ns,0.459725
 tc_top,synth_cells,34027
 tc_top,timed_endpoints,43139
-tc_top,wire_length_um,3.18779e+06
+tc_top,wire_length_um,3.24749e+06

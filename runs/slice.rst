@@ -133,3 +133,60 @@ slice-4: setup +0.561 ns, hold +0.155 ns, 5.39 mW, IR drop 0.004%, clock
 latency 2.19 ns, skew 0.182 ns, clock slew 106 ps. One of the slice's 20
 control mutants survives (``u_config.read_strobe`` stuck at 1), which no
 port of the top can show (``tb/mutants.rst``).
+
+slice-7, spare groups
+---------------------
+
+The placement step now inserts 16 spare groups on a 4 x 4 grid over the
+core after the scan chains are stitched, and legalizes them with the rest
+(``flow/common/spares.tcl``). Nothing else changed. The synthesized netlist
+and its placement density stay as in slice-6 (49.95%), and the routed
+utilization rises from 54.4% to 55.2%.
+
+.. code-block:: text
+
+   spares: 16 groups, 240 cells, largest reach 162.1 um from input955
+   placed: wns 0.333 ns, tns 0.000 ns          (slice-6: 0.350)
+   final: setup 0.200 hold 0.119               (slice-6: 0.260, 0.095)
+
+Sign-off of the working build passed every check but the record, which
+failed on the power only: 5.78 mW against the 5.39 mW recorded from slice-6.
+The spares' 32 flops and 16 clock gates are clock sinks, and the clock
+power rose from 2.25 to 2.49 mW and the register power from 2.44 to
+2.56 mW. The record was written again from this run (``signoff run
+--record`` on the placement, routing, power, slack and exceptions checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-6
+     - slice-7
+   * - placed cells
+     - 17,844
+     - 18,277
+   * - cell area (um²)
+     - 204,496
+     - 207,714
+   * - routed utilization
+     - 54.4%
+     - 55.2%
+   * - setup slack, sign-off (ns)
+     - +0.561
+     - +0.452
+   * - hold slack, sign-off (ns)
+     - +0.155
+     - +0.169
+   * - power, typical corner (mW)
+     - 5.39
+     - 5.78
+   * - IR drop
+     - 0.004%
+     - 0.005%
+
+The equivalence of the placed netlist with the RTL still holds with the
+spares in (EQUIVALENT, 5,197 candidate instances dropped as unobservable).
+The scan flush and the floorplan check had counted every scan flop off a
+chain as a fault, so both now hold the spares to standing off every chain
+with their scan enable tied low; CI sees the check fail on a copy whose
+spare flop has its scan enable cut.

@@ -618,3 +618,81 @@ the README's picture was drawn from this run's final DEF.
    * - wire length
      - 3.47 m
      - 3.19 m
+
+top-17, spare groups
+--------------------
+
+The placement step inserts 50 spare groups after the scan chains are
+stitched: 17 at the corners and centres of a 5 x 1 grid over the band, 25
+on a 3 x 3 grid of the same kind over the top region and four on each read
+strip. They are legalized with the rest. The slice of slice-7 is the level
+below. A first placement dropped the top region's western points that lay
+within 100 um of the band's eastern ones, and a repair buffer at the top
+region's west edge was then 196.8 um from a group. With every point kept,
+the largest routed distance is 167.7 um.
+
+.. code-block:: text
+
+   spares: 50 groups, 750 cells, largest reach 167.7 um from rebuffer935
+   placed: wns 0.169 ns, tns 0.000 ns          (top-16: 0.133)
+   cts: setup 0.988 hold 0.100                 (top-16: 0.559, 0.100)
+   final: setup 0.363 hold 0.102               (top-16: 0.246, 0.119)
+
+Sign-off of the working build passed 29 checks. It failed the record
+(cell area 517,656 against 487,520 um², power 88.55 against 84.22 mW,
+excepted endpoints 13,906 against 13,918) and therefore the level check,
+which reads the slice's failed record. The record was written again from
+slice-7 and top-17 (``signoff run --record`` on the placement, routing,
+power, slack and exceptions checks).
+
+The cell area grew by 30,136 um², of which the spares are 8,195. The rest
+is repair: at the tree step, the repair rebuilt 2,388 cones of logic against
+1,138 in top-16, which left about 4,000 more small gates (``remap*``
+instances) and gave 0.4 ns more setup slack at that step. The top's clock
+power rose from 10.96 to 13.25 mW and the slices' from 4 x 2.25 to 4 x
+2.49 mW. The tree builder took each top group's three clock sinks as a
+cluster of their own, since no other register stands near most grid
+points, so the top's tree has 132 leaf buffers (``clkbuf_16``) against 71.
+
+Hanging the spare sinks on the nearest leaf after the tree was tried once
+and dropped. The leaves near the band's west end drive clock gates only,
+whose clock pins are 1.5 ns ahead of their registers, and the nearest
+ungated register was up to 990 um away. Spare flops then arrived at 2.7 ns
+against 4.9 to 5.3 ns for the others (core spread 3.2 ns at the tree step).
+
+The scan flush failed chain 2 on this build. The repair had put an
+``inv_2`` and a ``bufinv_8`` on the chain between two flops, and the flush
+counted the ``bufinv_8`` as a plain buffer, so it expected the pattern
+inverted. It now counts ``bufinv`` cells as inverters, and every chain
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-16
+     - top-17
+   * - placed cells, spares among them
+     - 43,263, none
+     - 48,574, 750
+   * - cell area
+     - 487,520 um²
+     - 517,656 um²
+   * - top sign-off setup, hold
+     - +0.338 ns, +0.106 ns
+     - +0.460 ns, +0.099 ns
+   * - flat setup, flat hold
+     - +0.337 ns, +0.061 ns
+     - +0.452 ns, +0.093 ns
+   * - insertion, core skew
+     - 5.257 ns, 0.425 ns
+     - 5.397 ns, 0.434 ns
+   * - tap spread, hold buffers
+     - 0.029 ns, 0.80%
+     - 0.029 ns, 1.04%
+   * - IR drop, power
+     - 0.18%, 84.2 mW
+     - 0.18%, 88.6 mW
+   * - wire length
+     - 3.19 m
+     - 3.25 m
