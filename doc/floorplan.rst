@@ -421,14 +421,14 @@ taps and the supply feed points are those of release 1.0.
 The placement stage of each level writes ``spares.txt`` in its reports:
 every spare instance with its cell and place, the count by cell, each
 group's centre, and the largest routed distance from a logic cell of the
-logic regions to its nearest group's centre. In top-17 and slice-7 that
+logic regions to its nearest group's centre. In top-17 and slice-7, and again in the closing run top-18 and slice-8, that
 distance is 167.7 um in the top (a repair buffer at the top region's north
 edge) and 162.1 um in the slice (a port buffer at the core's edge).
 
 .. figure:: tc_top_spares.png
    :width: 100%
 
-   The routed top (top-17) with each spare group marked by a red square,
+   The routed top (top-18) with each spare group marked by a red square,
    over the standard cells' area by 4 um pixel, from
    ``make picture-spares-top``.
 
@@ -464,7 +464,7 @@ by more than 0.1 ns, and chooses its cells on estimates aimed at the
 extracted offset. ``clock_taps.txt`` in the build's reports gives the taps
 and arrivals of the routed tree from the final extraction.
 
-In top-15 the balance put one delay cell ahead of the H's centre, and the
+In top-18 the balance put two delay cells ahead of the H's centre, and the
 taps stand at the slices' clock pins as follows, with their late arrival at
 ss_100C_1v60 on sign-off parasitics flat across both levels:
 
@@ -478,26 +478,26 @@ ss_100C_1v60 on sign-off parasitics flat across both levels:
    * - u_slice0
      - 363.86
      - 368.56
-     - 2.634
+     - 2.579
    * - u_slice1
      - 363.86
      - 1,377.68
-     - 2.634
+     - 2.593
    * - u_slice2
      - 1,021.20
      - 1,377.68
-     - 2.649
+     - 2.606
    * - u_slice3
      - 1,021.20
      - 368.56
-     - 2.663
+     - 2.608
 
 .. figure:: tc_top_clock.png
    :width: 100%
 
-   The routed top (top-15): the clock nets over the placement density of the
+   The routed top (top-18): the clock nets over the placement density of the
    standard cells, from ``make picture-clock-top``.
 
-The slices' registers are clocked at 4.844 to 5.080 ns, the top's at 4.832
-to 5.257 ns and the SRAM clock pins at 4.763 to 4.954 ns, so the insertion
-is 5.257 ns and the core skew 0.425 ns (``make clock-targets``, top-15 and the closing run top-16).
+The flops of both levels, the spare flops among them, are clocked at 4.963
+to 5.397 ns and the SRAM clock pins at 4.977 to 5.173 ns, so the insertion
+is 5.397 ns and the core skew 0.434 ns (``make clock-targets``, top-18).

@@ -67,22 +67,23 @@ listed in ``power_sources.toml`` of the top's layout build). Static IR drop
 is shared out between the levels: 2% of the supply for the top and 1% for
 the slice, inside the specification's 3% a rail. At the workload's power,
 with each SRAM taken as 5 mW, the measured drops are 0.18% at the top
-(3.16 mV, at the northern SRAM pair) and 0.004% inside the slice (runs
-top-16 and slice-6). The block takes 84.2 mW at the typical corner on the
-workload (top-16).
+(3.22 mV) and 0.005% inside the slice (runs top-18 and slice-8). The block
+takes 88.6 mW at the typical corner on the workload (top-18), of which
+about 4.3 mW are the spare cells' clock sinks and the tree that reaches
+them.
 
 Clock
 -----
 
 ``core_clk`` enters at the southwest corner and is taken as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``. The block's own tree brings it to every flop
-and macro clock pin within 5.257 ns at ss_100C_1v60 with the late derate,
-and the core flops lie within 0.425 ns of each other. The four taps of the
+and macro clock pin within 5.397 ns at ss_100C_1v60 with the late derate,
+and the core flops lie within 0.434 ns of each other. The four taps of the
 H-tree, one at each slice's clock pin, arrive within 0.029 ns of each other
-(``make clock-targets``, top-16). The tap positions and arrivals, and the
+(``make clock-targets``, top-18). The tap positions and arrivals, and the
 scripts that build and balance the tree, are part of the hand-off.
-``hclk`` enters on the south edge and reaches its 71 flops in about 1.46 ns
-at ss_100C_1v60.
+``hclk`` enters on the south edge and reaches its 71 flops in about 1.6 ns
+at ss_100C_1v60 (the tree's own estimate, top-18).
 
 Hand-off views
 --------------
@@ -136,11 +137,13 @@ output) are written without it, so the chip's own derate applies to them.
 ``make model-check`` compares the models with flat timing of the routed
 design at ss_100C_1v60 and ff_n40C_1v95, at zero input slew and no load
 beyond the pin's own, and fails where a port group's worst bit differs by
-more than 50 ps. On release 1.0's build every group of the top's own ports
-agrees within 5 ps. ``in_lane`` reaches into the slices through the slice's
-view, and its worst hold requirement in the model is 53 ps smaller than in
-flat timing at ss_100C_1v60 (33 ps at ff_n40C_1v95), so the check fails
-there (``runs/handoff_1_1.rst``).
+more than 50 ps. On release 1.1 (top-18) every group of the top's own
+ports agrees within 8 ps. ``in_lane`` reaches into the slices through the
+slice's view, and its worst hold requirement in the model is 49.9 ps
+smaller than in flat timing at ss_100C_1v60 (29 ps at ff_n40C_1v95), inside
+the bound by 0.1 ps. On release 1.0 it was 53 ps, and the check failed
+there (``runs/handoff_1_1.rst``). The chip should keep 50 ps of its own
+margin on ``in_lane`` hold when it times the block from the models.
 
 Clock view
 ----------
@@ -169,14 +172,15 @@ sign-off installation's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for
 ``make handoff-clock-check`` copies the hand-off into an empty folder, runs
 the clock view there and compares its report with the routed tree's and
 with the tree step's database, reported again with the same estimates. It
-fails if a report cannot be read or a tap is lost or moved. On release
-1.0's build the taps' positions and the hand-built trunk, H and branch
+fails if a report cannot be read or a tap is lost or moved. On the builds
+of both releases the taps' positions and the hand-built trunk, H and branch
 matched. The top's own tree did not, because the tree builder's
 timing-driven choices depend on what a DEF does not keep of the database
-(the order of the cells and their locked status). The top's registers came out 64 ps later on the mean, the
-balance took a coarser delay cell, and the taps are 139 ps later than in
-the tree step (``runs/handoff_1_1.rst``). From the flow's database the same
-run repeats the tree step exactly. The tap report in the hand-off is that
+(the order of the cells and their locked status). On release 1.1 the run
+put one delay cell ahead of the H's centre where the tree step put two, and
+its taps are 158 ps earlier on the same estimates (``runs/handoff_1_1.rst``).
+From the flow's database the same run repeated the tree step exactly on
+release 1.0. The tap report in the hand-off is that
 of the routed tree, on extracted parasitics.
 
 Engineering changes
@@ -392,9 +396,10 @@ period (25 ns). The bridge's paths between the clocks are bounded to one
 core period (12.5 ns) inside the block and ask nothing of the chip.
 
 Flat timing across both levels, on the sign-off parasitics of both, meets
-every budget in both modes: the worst setup slack is +0.337 ns at
-ss_100C_1v60 and the worst hold slack +0.061 ns at ff_n40C_1v95, on a path
-from ``scan_in[6]`` to the first flop of its chain (run top-16).
+every budget in both modes: the worst setup slack is +0.452 ns at
+ss_100C_1v60, inside a slice, and the worst hold slack +0.093 ns at
+ff_n40C_1v95, on a path from ``scan_in[5]`` to the first flop of its chain
+(run top-18).
 
 AHB slave
 ---------
@@ -441,4 +446,7 @@ Open items
 
 Nothing is open against the specification's targets. The SRAM's
 typical-only view makes every figure on paths through the macros an
-estimate, as listed above.
+estimate, as listed above. The top's timing models reach the bound of
+their comparison with flat timing on ``in_lane`` hold at the slow corner,
+and the clock view rebuilds the top's own tree differently from the flow,
+as described under Views SDC and Clock view.

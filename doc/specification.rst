@@ -407,7 +407,13 @@ netlist, with the scan flops swapped in and before any buffer is added:
 cell area over the rows that the well taps leave free, at the floorplan. The
 core is whole rows and sites, so the figure may miss 50% by what one row and
 one site column change it by (0.26 points). The routed figure, with the
-clock tree, repairs and taps, is reported beside it.
+clock tree, repairs, taps and spare cells, is reported beside it.
+
+From release 1.1 both levels also hold spare cells for changes in metal
+only: 16 groups of 15 cells in each slice and 50 in the top (240 and 750
+cells). They are added by the layout and are not part of the synthesized
+netlist, the planned size or the slice's 50%. The floorplan document gives
+their places.
 
 The top's die is at most 4.4 mm². The floorplan document derives its size
 from the slices, the SRAMs, the band, the top region and the channels. The

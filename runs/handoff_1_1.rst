@@ -5,11 +5,75 @@ Three findings on the release 1.0 hand-off were worked on. The top's
 timing models were written with sign-off's drivers and loads switched off
 by renaming two SDC commands, the clock folder could not run on its own,
 and the top's models had never been compared with timing of the routed
-design. The first two are closed. The third is now checked, and the check
-fails on 1.0 at one figure.
-Every run below used release 1.0's build (commit 27e5401, the build of
-``runs/release.rst``), read in place from
-``/var/cache/fireweed-tc/clean/build`` and never written. Make was pointed
+design. The first two are closed. The third is now checked. The check
+fails on release 1.0 at one figure and passes on release 1.1, narrowly.
+
+On release 1.1
+--------------
+
+On the closing build of release 1.1 (slice-8 and top-18, commit 140ee21,
+in a clean clone) the targets ran on the normal ``build/`` paths at 8
+threads, after ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Target
+     - Time
+     - Result
+   * - ``handoff``
+     - 11 s
+     - 42 views with the spare lists, exit 0
+   * - ``handoff-clock-check``
+     - 34 s
+     - ``PASS clock view: the run finds every tap where the flow placed
+       it``
+   * - ``model-check``
+     - 6 s
+     - ``PASS the models are within 50 ps of the routed design at every
+       corner``
+   * - ``model-check-bad``
+     - 1 s
+     - the check failed on the edited model as it must
+
+The models agree with flat timing within 8 ps on every port group but
+``in_lane``, whose figures come through the slice's view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_lane`` (384)
+     - ss model / flat (ns)
+     - ss diff (ps)
+     - ff model / flat (ns)
+     - ff diff (ps)
+   * - setup
+     - 0.411 / 0.373
+     - +38
+     - -0.049 / -0.076
+     - +27
+   * - hold
+     - 4.008 / 4.058
+     - -50
+     - 1.470 / 1.499
+     - -29
+
+The slow corner's ``in_lane`` hold lies 49.9 ps on the optimistic side,
+inside the 50 ps bound by 0.1 ps. It passes only narrowly, and it is listed
+as a weakness of the hand-off: the chip should keep 50 ps of its own margin
+on ``in_lane`` hold when it times the block from its models.
+
+The clock view run from the copied hand-off found every tap where the flow
+placed it. As on release 1.0 its own tree differs from the flow's tree
+step: one delay cell ahead of the H's centre against two, taps 0.158 ns
+earlier on the tree step's estimates, and a core spread of 0.457 ns against
+0.338 ns. The spare cells reach the run's DEF without dont_touch, and the
+run script sets it again on the spare logic cells.
+
+The runs in the sections after this one used release 1.0's build (commit
+27e5401, the build of ``runs/release.rst`` in a clean clone), read in place
+and never written. Make was pointed
 at it with variables, with the layout's products marked old so that no
 layout stage ran::
 
@@ -441,14 +505,11 @@ A truncated model, a missing figures file and a figures file without its
 Not run
 -------
 
-- No layout stage, ``make signoff`` or sign-off run. The split of the top's
-  SDC, the new views SDC and the change to ``clock_balance.tcl`` change the
-  digests of the top's synthesis and every layout stage, so the next
-  ``make signoff`` rebuilds the top. Only ``write_sdc`` on the routed top
-  shows that the constraints are unchanged.
-- The targets were run on 1.0's build through overridden variables, not on
-  the normal ``build/`` paths of a fresh build.
+- On release 1.0's build, no layout stage and no sign-off ran, and the
+  targets read that build through overridden variables. The closing run of
+  release 1.1 rebuilt both levels with the split SDC, and its sign-off and
+  the targets above ran on the normal paths.
 - The model check at tt_025C_1v80, and at slews and loads other than the
   tables' first entries.
-- The clock view with 1.1's spare cells, which a DEF carries without their
-  dont_touch.
+- The clock view from the routed database in place of the DEF, which only
+  the flow's layout tool reads.

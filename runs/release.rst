@@ -1,3 +1,110 @@
+Release 1.1
+===========
+
+The release was built from commit 140ee21. Later commits up to the tag
+``v1.1`` change documents and run records only. It adds 16 spare groups to
+each slice and 50 to the top, placed after global placement and legalized
+with the rest (``doc/floorplan.rst``), and closes four findings on the
+release 1.0 hand-off: the top's timing models are written from a views SDC,
+the clock view runs on its own, the top's models are compared with flat
+timing, and the bench's seconds a run follow the measured time. Nothing
+else changed in RTL, testbench, constraints or limits.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 140ee21 with an empty
+       ``build/``, at 8 threads (slice-8, top-18)
+     - 29 min
+     - SIGNOFF PASS for ``tc_slice`` (28 checks) and ``tc_top`` (31
+       checks); scan flush, flat timing, clock targets and layout targets
+       pass. ``signoff: every level and script passed``
+   * - ``make handoff`` in the same clone
+     - 11 s
+     - 42 views in ``build/handoff/``, spare lists included, listed with
+       sizes and MD5 sums in ``manifest.txt``
+   * - ``make handoff-clock-check``, ``make model-check``, ``make
+       model-check-bad``
+     - 41 s
+     - all pass (``runs/handoff_1_1.rst``)
+   * - ``signoff run signoff/tc_slice.toml --release``
+     - SLICE_TIME
+     - SLICE_RESULT
+   * - ``signoff run signoff/tc_top.toml --release``
+     - TOP_TIME
+     - TOP_RESULT
+   * - ``.ci/run`` in a clean clone with an empty ``HOME``
+     - CI_TIME
+     - CI_RESULT
+
+Release 1.0 against 1.1
+-----------------------
+
+Sign-off figures are from top-16 and slice-6 (1.0) and top-18 and slice-8
+(1.1). Flat timing and the clock figures are from ``make flat-timing`` and
+``make clock-targets`` of the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - placed cells, slice and top
+     - 17,844 and 43,263
+     - 18,277 and 48,574
+   * - spare cells, slice and top
+     - none
+     - 240 and 750
+   * - cell area, slice and top (um²)
+     - 204,496 and 487,520
+     - 207,714 and 517,656
+   * - slice placement density, routed utilization
+     - 49.95%, 54.4%
+     - 49.95%, 55.2%
+   * - power, typical corner, slice and top
+     - 5.39 mW and 84.2 mW
+     - 5.78 mW and 88.6 mW
+   * - setup slack, slice, top, flat
+     - +0.561, +0.338, +0.337 ns
+     - +0.452, +0.460, +0.452 ns
+   * - hold slack, slice, top, flat
+     - +0.155, +0.106, +0.061 ns
+     - +0.169, +0.099, +0.093 ns
+   * - insertion, core skew, tap spread
+     - 5.257, 0.425, 0.029 ns
+     - 5.397, 0.434, 0.029 ns
+   * - hold buffers, share of cell area
+     - 0.80%
+     - 1.04%
+   * - DRC, LVS, both levels
+     - 0, clean
+     - 0, clean
+
+The spares cost 4.3 mW, most of it in the top's clock tree, where the tree
+builder gave each group's clock sinks a leaf buffer of their own
+(``top.rst``, top-17). The top's cell area grew by 30,136 um², of which the
+spares are 8,195 um² and the rest is logic that the repair rebuilt after
+the tree.
+
+Not run
+-------
+
+- No simulation of the final netlists with back-annotated delays.
+- No metal-only change on the spares. The next release makes one, judged
+  by sign-off's frozen check on this release's routed database.
+- The SRAM's timing at the slow and fast corners rests on its typical view
+  with a 10% derate.
+- The model check at the typical corner.
+
 Release 1.0
 ===========
 

@@ -219,8 +219,19 @@ router's own count.
      - 8,937
      - 0
      - 4.287 mm², 48,574 placed cells (750 spare), 517,656 um²
+   * - top-18, slice-8
+     - ``make signoff`` from a clean checkout of release 1.1, SIGNOFF PASS
+       at both levels
+     - +0.460
+     - 0
+     - +0.099
+     - 8,937
+     - 0
+     - 4.287 mm², as top-17 and slice-7
 
 Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-8), ``top.rst`` (top-study, top-1 to
-top-18), ``sizing.rst`` (the choice of ``TOP_K``). Sign-off and target
-script excerpts of the closing run (slice-6, top-16) are in ``excerpts/``,
-with top-12's target script lines in ``excerpts/targets_top12.txt``.
+top-18), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
+choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
+and target script excerpts and the spare reports of the closing run of
+release 1.1 (slice-8, top-18) are in ``excerpts/``, with top-12's target
+script lines in ``excerpts/targets_top12.txt``.

@@ -190,3 +190,11 @@ The scan flush and the floorplan check had counted every scan flop off a
 chain as a fault, so both now hold the spares to standing off every chain
 with their scan enable tied low; CI sees the check fail on a copy whose
 spare flop has its scan enable cut.
+
+slice-8
+-------
+
+slice-8 is the slice of the closing run of release 1.1, ``make signoff``
+from a clean clone of commit 140ee21 at 8 threads. It gave SIGNOFF PASS with
+28 checks and every figure of slice-7, the record included
+(``excerpts/signoff_tc_slice.txt``, ``excerpts/spares_tc_slice.txt``).

@@ -587,9 +587,10 @@ top-16, the closing run
     signoff: every level and script passed
 
 Every figure equals top-15's and slice-5's, so the layout repeats exactly
-from committed files. The lines are in ``excerpts/signoff_tc_slice.txt``,
-``excerpts/signoff_tc_top.txt`` and ``excerpts/targets_closing.txt``, and
-the README's picture was drawn from this run's final DEF.
+from committed files. Its lines stood in ``excerpts/signoff_tc_slice.txt``,
+``excerpts/signoff_tc_top.txt`` and ``excerpts/targets_closing.txt`` until
+the closing run of release 1.1 (top-18) replaced them, and are kept in the
+history of the tag ``v1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +697,27 @@ passes.
    * - wire length
      - 3.19 m
      - 3.25 m
+
+top-18, the closing run of release 1.1
+--------------------------------------
+
+``make signoff`` from a clean clone of commit 140ee21, with an empty
+``build/``, at 8 threads, took 29 minutes::
+
+    SIGNOFF PASS tc_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS tc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SCAN FLUSH PASS
+    SCAN FLUSH PASS
+    PASS flat timing, ss_100C_1v60, func
+    PASS flat timing, ss_100C_1v60, shift
+    PASS flat timing, ff_n40C_1v95, func
+    PASS flat timing, ff_n40C_1v95, shift
+    PASS clock targets, ss_100C_1v60
+    PASS layout targets
+    signoff: every level and script passed
+
+The final DEF equals top-17's, so every figure is top-17's, and the record
+written from top-17 passed. The lines are in
+``excerpts/signoff_tc_top.txt``, ``excerpts/targets_closing.txt`` and
+``excerpts/spares_tc_top.txt``, and the README's picture and the floorplan
+document's clock and spare pictures were drawn from this run's final DEF.
