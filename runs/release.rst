@@ -35,14 +35,14 @@ Runs
      - 41 s
      - all pass (``runs/handoff_1_1.rst``)
    * - ``signoff run signoff/tc_slice.toml --release``
-     - SLICE_TIME
-     - SLICE_RESULT
+     - 6 min
+     - SIGNOFF PASS, 28 checks
    * - ``signoff run signoff/tc_top.toml --release``
-     - TOP_TIME
-     - TOP_RESULT
-   * - ``.ci/run`` in a clean clone with an empty ``HOME``
-     - CI_TIME
-     - CI_RESULT
+     - 23 min
+     - SIGNOFF PASS, 31 checks
+   * - ``.ci/run`` in a clean clone of fbb2586 with an empty ``HOME``
+     - 9.3 min
+     - exit 0, ``flow: 14 passed, 0 failed``
 
 Release 1.0 against 1.1
 -----------------------
