@@ -252,8 +252,8 @@ unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x7C010100
-     - constant identification word
+     - 0x7C010101
+     - identification, below
    * - 0x004
      - CONTROL
      - RW
@@ -285,7 +285,25 @@ unmapped.
      - 0x00000000
      - cell ``a`` (0 to 47), [8:0] threshold
 
-STATUS holds three flags:
+ID is constant. Its low byte is the layout revision, by which software can
+tell a chip of release 1.2, which has ``orbit_error``, from one of release
+1.0 or 1.1, which reads ID as 0x7C010100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:8
+     - design identifier
+     - 0x7C0101 in every release
+   * - 7:0
+     - layout revision
+     - 0x00 in releases 1.0 and 1.1, 0x01 from release 1.2
+
+STATUS holds four flags:
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +326,20 @@ STATUS holds three flags:
      - RO
      - the write of word ``D - 1`` (``D`` = 240) into the buffer after the
        core reset
+   * - 3
+     - ``orbit_error``
+     - W1C
+     - from release 1.2, a ``fast_bcr`` in the first cycle of a crossing
+       that finds the crossing counter at another value than 0. It reads 0
+       in releases 1.0 and 1.1.
+
+``bcr_error`` and ``orbit_error`` are sticky. Each is set in the core cycle
+after the one in which ``fast_bcr`` is high, and a set wins over a clear in
+the same cycle. The first ``fast_bcr`` after a core reset finds the crossing
+counter at its reset value 0 and sets neither flag, and a ``fast_bcr`` in
+the second cycle of a crossing sets ``bcr_error`` alone. A ``fast_bcr`` held
+high for two cycles from the first cycle of a crossing sets both when the
+counter is not at 0.
 
 LANE_STATUS\ *s* holds the state of lane ``i`` (0 to 2) of slice ``s``,
 which is lane ``3s+i``. The fields are those of the lane aligner in
@@ -353,7 +385,9 @@ can see. A read has no side effect. Writes act as follows:
      - The offset goes to the aligners of every slice and to the event
        numbering, which take it in the same crossing (see below).
    * - STATUS
-     - A 1 in bit 1 clears ``bcr_error``. Bits 0 and 2 are ignored.
+     - A 1 in bit 1 clears ``bcr_error`` and, from release 1.2, a 1 in bit
+       3 clears ``orbit_error``. Each leaves the other flag as it is. Bits
+       0 and 2 are ignored.
    * - LANE_STATUS\ *s*
      - A 1 in bit ``3+i`` clears the delay error of lane ``i``. The other
        bits are ignored.
@@ -410,7 +444,9 @@ outcome, where one does.
        checked)
    * - write of 1 to a W1C bit in the cycle in which its event recurs
      - The bit stays set (the event wins).
-     -
+     - ``relock`` from release 1.2 (``orbit_error`` and ``bcr_error``
+       cleared together while ``fast_bcr`` sets them in turn, in each
+       cycle around the clear)
    * - write to CONTROL while events flow
      - The new offset reaches the aligners and the event numbering in the
        same crossing. Raising the offset by 1 repeats one event number, with
@@ -432,8 +468,12 @@ outcome, where one does.
        ``bcr_error`` in the same way.
      - ``skew`` (stream, latency and STATUS checked, flag cleared)
    * - ``fast_bcr`` in the first cycle of a crossing other than crossing 0
-     - The crossing counter restarts at 0.
-     -
+     - The crossing counter restarts at 0. From release 1.2 it also sets
+       ``orbit_error``. A ``fast_bcr`` in crossing 0 sets nothing.
+     - ``relock`` (``orbit_error`` set, cleared alone, kept by
+       ``hresetn`` and cleared by a core reset) and ``event_count`` (no flag
+       after a ``fast_bcr`` in crossing 0 of the third orbit), both from
+       release 1.2
    * - ``fast_bcr`` during a core reset, or before the core has left it
      - Ignored. The core leaves reset at the third ``core_clk`` edge after
        ``core_rst_n`` rises, and the first ``fast_bcr`` after that sets the

@@ -108,6 +108,11 @@ arrives, no event is valid and the output lanes carry the idle word. Once the
 phase is set, a ``fast_bcr`` in the first cycle of a crossing sets the
 crossing counter to 0, and one in the second cycle is ignored and sets the
 ``bcr_error`` status flag. The crossing counter counts 0 to 3563 and wraps.
+From release 1.2, a ``fast_bcr`` in the first cycle of a crossing that finds
+the counter at another value than 0 also sets the ``orbit_error`` status
+flag, because the local count then disagrees with the orbit. The first
+``fast_bcr`` after a core reset finds the counter at its reset value 0 and
+sets no flag.
 
 Lane words change only at crossing boundaries and must be valid in the
 second cycle of the crossing, in which the slices sample them. The slices
@@ -433,3 +438,34 @@ The RTL was frozen at the commit that first took both levels through
 routing and a whole sign-off run (the top's run top-7). Every later change
 to ``rtl/`` names its reason in its commit message: a sign-off or flow
 report, a review finding, or a failing test.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top's function in metal only, on release 1.1's
+routed top and with its spare cells. The slice does not change. ``rtl/``,
+the testbench and the model stay at release 1.1, so that the build repeats
+release 1.1's layout, and the change is the patch ``eco/release_1_2.patch``,
+which the build applies to a copy for the patched top's simulation,
+synthesis and sign-off. Two registers of :doc:`interface` change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - STATUS bit 3
+     - reads 0
+     - ``orbit_error``, sticky and W1C
+   * - ID
+     - 0x7C010100
+     - 0x7C010101, with the layout revision in bits 7:0
+
+``orbit_error`` is set as described under fast control, in the core cycle
+after the one in which ``fast_bcr`` is high. A set wins over a clear in the
+same cycle, a write of 1 to bit 3 clears it and leaves ``bcr_error``, and a
+write of 1 to bit 1 clears ``bcr_error`` alone. A core reset clears it, and
+``hresetn`` alone leaves it. The layout revision is 0x00 in releases 1.0 and
+1.1 and 0x01 from release 1.2, and bits 31:8 keep 0x7C0101.
