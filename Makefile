@@ -133,7 +133,14 @@ check-coverage:
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
 
-check: check-model check-function check-coverage sim-bench four-state check-mutants check-flow check-early-top
+# release 1.2's bench, coverage and mutants on the patched copy of the RTL
+.PHONY: check-eco
+check-eco: eco-source
+	signoff run signoff/tc_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tc_top_eco.function -j $(THREADS)
+	signoff run signoff/tc_top_eco.toml --only coverage --out $(SIGNOFF_OUT)/tc_top_eco.coverage -j $(THREADS)
+	signoff run signoff/tc_top_eco.toml --only mutants --out $(SIGNOFF_OUT)/tc_top_eco.mutants -j $(SIGNOFF_JOBS)
+
+check: check-model check-function check-coverage sim-bench four-state check-mutants check-eco check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -266,9 +273,12 @@ layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
 
 targets: flat-timing clock-targets layout-targets
 
-# every level to GDS, both sign-off runs, then the project's own scripts.
-# Every step runs, and the target fails at the end if any of them failed.
-# The layout repeats exactly only at one thread count, which is pinned here.
+# Every level to GDS and the sign-off runs, then the project's own scripts.
+# The base is release 1.1's slice and top, rebuilt and held to release 1.1's
+# sums; release 1.2 is the patch stage on that top, signed off under its own
+# configuration, and the own scripts judge the patched top. Every step runs,
+# and the target fails at the end if any of them failed. The layout repeats
+# exactly only at one thread count, which is pinned here.
 SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:
@@ -276,13 +286,33 @@ signoff:
 	$(MAKE) gds-slice views-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-layout"; \
 	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(SIGNOFF_THREADS) || failed="$$failed tc_slice"; \
 	$(MAKE) gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed top-layout"; \
-	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
-	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
-	$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS) || failed="$$failed flat_timing"; \
-	$(MAKE) clock-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed clock_targets"; \
-	$(MAKE) layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout_targets"; \
+	$(MAKE) eco-guard eco-guard-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed release-1.1-guard"; \
+	$(MAKE) eco-source synth-eco gds-eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco-layout"; \
+	signoff run signoff/tc_top_eco.toml --out $(SIGNOFF_OUT)/tc_top_eco -j $(SIGNOFF_THREADS) || failed="$$failed tc_top_eco"; \
+	$(MAKE) eco-masks eco-masks-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco_masks"; \
+	$(MAKE) scan-flush-slice scan-flush-eco SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
+	$(MAKE) flat-timing TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/tc_top_eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed flat_timing"; \
+	$(MAKE) clock-targets TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/tc_top_eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed clock_targets"; \
+	$(MAKE) layout-targets-eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout_targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
-# hand-off views for chip integration
+# release 1.1 as it was signed off: its top's own sign-off run and scripts
+.PHONY: signoff-1.1
+signoff-1.1:
+	@failed=""; \
+	$(MAKE) gds-slice views-slice gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout"; \
+	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
+	$(MAKE) scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
+	$(MAKE) flat-timing clock-targets layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed targets"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.1: release 1.1's top and scripts passed"
+
+# hand-off views for chip integration, of the release layout of the top:
+# release 1.2, the patched release 1.1 top
+RELEASE_TOP := $(BUILD)/tc_top_eco
+RELEASE_TOP_SIGNOFF := $(SIGNOFF_OUT)/tc_top_eco
 -include flow/handoff.mk
+
+# release 1.2, made in metal on release 1.1's top
+-include flow/eco.mk

@@ -62,11 +62,11 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP)/gds/tc_top.gds $(HANDOFF_TOP)/lef/tc_top.lef
   $(addprefix $(HANDOFF_TOP)/clock/,$(HANDOFF_CLOCK_FILES)) \
   $(HANDOFF_TOP)/spares/spares.txt
 
-$(HANDOFF_TOP)/gds/tc_top.gds: $(TOP)/tc_top.gds
+$(HANDOFF_TOP)/gds/tc_top.gds: $(RELEASE_TOP)/tc_top.gds
 	$(copy_view)
 
-$(HANDOFF_TOP)/netlist/tc_top.v $(HANDOFF_TOP)/netlist/tc_top.pg.v $(HANDOFF_TOP)/lef/tc_top.lef &: $(TOP)/9_final.def $(call digest,handoff-netlist)
-	$(call layout,flow/handoff/netlist.tcl,$(HANDOFF_RUN)/tc_top,netlist,HANDOFF_DB=$(TOP)/9_final.odb HANDOFF_ABSTRACT=1)
+$(HANDOFF_TOP)/netlist/tc_top.v $(HANDOFF_TOP)/netlist/tc_top.pg.v $(HANDOFF_TOP)/lef/tc_top.lef &: $(RELEASE_TOP)/9_final.def $(call digest,handoff-netlist)
+	$(call layout,flow/handoff/netlist.tcl,$(HANDOFF_RUN)/tc_top,netlist,HANDOFF_DB=$(RELEASE_TOP)/9_final.odb HANDOFF_ABSTRACT=1)
 	mkdir -p $(HANDOFF_TOP)/netlist $(HANDOFF_TOP)/lef
 	mv $(HANDOFF_RUN)/tc_top/tc_top.v $(HANDOFF_RUN)/tc_top/tc_top.pg.v $(HANDOFF_TOP)/netlist
 	mv $(HANDOFF_RUN)/tc_top/tc_top.lef $(HANDOFF_TOP)/lef
@@ -74,13 +74,13 @@ $(HANDOFF_TOP)/netlist/tc_top.v $(HANDOFF_TOP)/netlist/tc_top.pg.v $(HANDOFF_TOP
 # the top's timing model, one corner a session, on that corner's sign-off
 # parasitics and slice view
 $(eval $(call digest_rule,handoff-model,flow/handoff/timing_model.tcl $(call sourced_sdc,constraints/tc_top.views.sdc)))
-HANDOFF_MODEL_ENV := HANDOFF_DB=$(TOP)/9_final.odb HANDOFF_SDC=constraints/tc_top.views.sdc SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB)
-$(HANDOFF_TOP)/lib/tc_top_%.lib: $(TOP)/9_final.def $(SIGNOFF_OUT)/tc_top/parasitics/%.spef $(SLICE_VIEWS)/tc_slice_%.lib $(SRAM_LIB) $(call digest,handoff-model)
-	$(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_RUN)/tc_top,model_$*,$(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(SIGNOFF_OUT)/tc_top/parasitics/$*.spef)
+HANDOFF_MODEL_ENV := HANDOFF_DB=$(RELEASE_TOP)/9_final.odb HANDOFF_SDC=constraints/tc_top.views.sdc SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB)
+$(HANDOFF_TOP)/lib/tc_top_%.lib: $(RELEASE_TOP)/9_final.def $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_VIEWS)/tc_slice_%.lib $(SRAM_LIB) $(call digest,handoff-model)
+	$(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_RUN)/tc_top,model_$*,$(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(RELEASE_TOP_SIGNOFF)/parasitics/$*.spef)
 	mkdir -p $(@D)
 	mv $(HANDOFF_RUN)/tc_top/tc_top_$*.lib $@
 
-$(HANDOFF_TOP)/spef/tc_top_%.spef: $(SIGNOFF_OUT)/tc_top/parasitics/%.spef
+$(HANDOFF_TOP)/spef/tc_top_%.spef: $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef
 	$(copy_view)
 
 $(HANDOFF_TOP)/sdc/%: constraints/%
@@ -113,7 +113,7 @@ $(TOP)/reports/spares.txt: $(TOP)/5_place.def ;
 $(HANDOFF_SLICE)/spares/spares.txt: $(SLICE)/reports/spares.txt
 	$(copy_view)
 
-$(HANDOFF_TOP)/spares/spares.txt: $(TOP)/reports/spares.txt
+$(HANDOFF_TOP)/spares/spares.txt: $(RELEASE_TOP)/reports/spares.txt
 	$(copy_view)
 
 # written by the final step from the routed tree
@@ -160,8 +160,9 @@ model_check_models = $(foreach corner,$(MODEL_CHECK_CORNERS),$(HANDOFF_TOP)/lib/
 model_check_figures = $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/design_$(corner).txt)
 .PHONY: model-check model-check-bad
 
-$(MODEL_CHECK)/design_%.txt: $(TOP_SIGNOFF_RUN)/layout/final.v $(SLICE_SIGNOFF_RUN)/layout/final.v \
-  $(TOP_SIGNOFF_RUN)/parasitics/%.spef $(SLICE_SIGNOFF_RUN)/parasitics/%.spef $(SRAM_LIB) $(SRAM_LEF) \
+$(MODEL_CHECK)/design_%.txt: TOP_SIGNOFF_RUN = $(RELEASE_TOP_SIGNOFF)
+$(MODEL_CHECK)/design_%.txt: $(RELEASE_TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF_RUN)/layout/final.v \
+  $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_SIGNOFF_RUN)/parasitics/%.spef $(SRAM_LIB) $(SRAM_LEF) \
   scripts/model_check.tcl scripts/flat_design.tcl $(call sourced_sdc,constraints/tc_top.views.sdc)
 	$(call timing_script,scripts/model_check.tcl,$(MODEL_CHECK)/design_$*.log,$(call flat_environment,$*,views) MODEL_FIGURES=$@.new)
 	mv $@.new $@

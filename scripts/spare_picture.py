@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed or routed DEF with its spare groups marked, as PNG."""
+"""Picture of a placed or routed DEF with its spare groups marked, as PNG,
+optionally with the wiring of some nets drawn over it and cut to a window."""
 
 import argparse
 import re
@@ -51,6 +52,31 @@ def read_def(path):
     return die, components
 
 
+def read_wires(path, names, units):
+    """Segments of the listed nets' regular wiring, in um, by layer."""
+    wanted = {name.replace("[", "\\[").replace("]", "\\]") for name in names} | set(names)
+    segments = []
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(path) as layout:
+        text = layout.read()
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+        if match.group(1) not in wanted:
+            continue
+        for statement in re.split(r"\+ ROUTED|NEW", match.group(2))[1:]:
+            words = statement.split()
+            layer = words[0]
+            points = point.findall(statement)
+            previous = None
+            for x, y in points:
+                x = previous[0] if x == "*" else int(x) / units
+                y = previous[1] if y == "*" else int(y) / units
+                if previous is not None:
+                    segments.append((layer, previous, (x, y)))
+                previous = (x, y)
+    return segments
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -70,6 +96,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pixel", type=float, default=4.0, help="um a pixel")
+    parser.add_argument("--nets", help="file of net names whose wiring is drawn")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -121,6 +149,24 @@ def main():
         bottom, top = int((centre_y - 12) / pixel), int((centre_y + 12) / pixel)
         image[max(bottom, 0):top + 1, max(left, 0):right + 1] = (255, 40, 40)
 
+    # wiring of the listed nets, a colour a layer
+    if arguments.nets:
+        names = [line.strip() for line in open(arguments.nets) if line.strip()]
+        colours = {"met1": (80, 160, 255), "met2": (60, 230, 90), "met3": (255, 220, 40), "met4": (255, 130, 230)}
+        segments = read_wires(arguments.layout, names, 1000.0)
+        if not segments:
+            sys.exit("spare picture: no wiring of the listed nets in " + arguments.layout)
+        for layer, (x0, y0), (x1, y1) in segments:
+            steps = int(max(abs(x1 - x0), abs(y1 - y0)) / pixel) + 1
+            for step in range(steps + 1):
+                column = int((x0 + (x1 - x0) * step / steps) / pixel)
+                row = int((y0 + (y1 - y0) * step / steps) / pixel)
+                if 0 <= row < height and 0 <= column < width:
+                    image[row, column] = colours.get(layer, (255, 255, 255))
+
+    if arguments.window:
+        x0, y0, x1, y1 = arguments.window
+        image = image[int(y0 / pixel):int(y1 / pixel), int(x0 / pixel):int(x1 / pixel)]
     write_png(arguments.out, numpy.ascontiguousarray(image[::-1]))
     print(f"spare picture: {len(groups)} groups marked, {arguments.out} written")
 
