@@ -29,3 +29,19 @@ tc_top,setup_slack_ns,0.459725
 tc_top,synth_cells,34027
 tc_top,timed_endpoints,43139
 tc_top,wire_length_um,3.24749e+06
+tc_top_eco,bench_cycles_per_event,2
+tc_top_eco,bench_latency_cycles,272
+tc_top_eco,cell_area_um2,517656
+tc_top_eco,core_area_um2,4.28705e+06
+tc_top_eco,die_area_um2,4.28705e+06
+tc_top_eco,excepted_endpoints,13913
+tc_top_eco,exceptions,11
+tc_top_eco,hold_slack_ns,0.098747
+tc_top_eco,latency_spread_cycles,0
+tc_top_eco,max_delays_ns,37.5
+tc_top_eco,period_ns,12.5
+tc_top_eco,power_mw,88.5578
+tc_top_eco,setup_slack_ns,0.459703
+tc_top_eco,synth_cells,34461
+tc_top_eco,timed_endpoints,43139
+tc_top_eco,wire_length_um,3.25045e+06
