@@ -250,3 +250,97 @@ release 1.1 is slice-8 and top-18.
        outline, taps and feed points, and the routed utilization is
        reported with the spares.
      - ``make layout-targets`` with the spares in (top-18)
+
+The metal-only change (release 1.2)
+-----------------------------------
+
+The plan for release 1.2 (``orbit_error`` in STATUS and the layout revision
+in ID, made with spares on release 1.1's routed top) was reviewed against
+release 1.1's RTL, register map, sign-off configuration, scan flush and the
+sign-off notes on ECOs, by reading only. The function itself closed. The
+findings lay between the patch and the tools. Runs eco-1 and eco-2 are the
+patch stage's working runs and eco-3 is the closing run of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - high
+     - Destroying the changed nets' wires and routing incrementally puts
+       wiring back on met5, and the router also moves neighbours and clock
+       wires, so held met5 and via4 fail and moved clock wires shift tap
+       spread, skew and flat hold with no cell left to repair them.
+     - The changed nets are routed on met1 to met4 in a session of their
+       own from the DEF, with every other net, clocks included, held as
+       special wiring, and spliced into the patched DEF. The stage refuses
+       a changed net that had wiring on met5, and every tap is onto a net
+       whose wiring lies below met5.
+     - frozen check with met5 and via4 held, ``make eco-masks`` (met5 and
+       via4 unchanged), ``make clock-targets`` and flat timing on the
+       patched top (eco-3)
+   * - DR-28
+     - high
+     - A committed routed DEF and a changed ``rtl/`` would let ``make
+       signoff`` build an all-layer layout of the new RTL, and the own
+       scripts and the hand-off would judge that layout instead of the
+       patched one.
+     - ``rtl/``, the bench and the flow stay at release 1.1. The change is
+       ``eco/release_1_2.patch``, applied to a copy. The patch stage runs
+       only on a base whose top DEF and slice views equal the MD5 sums of
+       ``runs/release_1_1.md5``, taken from the clean rebuild of 140ee21
+       that gave top-18.
+     - the guard in every ``make signoff`` and ``make eco-guard-bad``,
+       which sees it stop on an edited DEF (eco-3)
+   * - DR-29
+     - high
+     - The flush takes each chain's order from the placement stage's
+       listing, so the chain that gains the new flop fails with one cycle
+       too many.
+     - The patch stage writes its own listing, the base's with the new
+       flop after ``phase_set`` on chain 6, and the flush of the patched
+       top reads it.
+     - ``make scan-flush-eco``: 9 of 9 chains, chain 6 at 2,414 (eco-3)
+   * - DR-30
+     - high
+     - Rerouted long nets can break antenna rules, and the only repair of
+       the flow inserts diodes, which the base layers forbid.
+     - The stage runs the antenna check and stops before writing if it
+       fails. The 481 um set net is driven by the group's ``buf_4``, which
+       also mends the slew of 1.83 ns that the ``nor2_2`` alone gave in
+       eco-1.
+     - 0 antenna violations in the patch stage and in sign-off (eco-2,
+       eco-3)
+   * - DR-31
+     - medium
+     - The spares' pins are on li1 and their outputs were open, so the
+       patch adds li1-to-met1 contacts. The mcon mask changes, which held
+       met5 and via4 do not show.
+     - li1 is held in the frozen check, and mcon is listed among the
+       changed masks. The frozen check counts the li1 square of each new
+       contact as li1 wiring (28 changes in eco-1), although the square
+       lies inside the cell's li1 pin. The 27 nets that get such contacts
+       are listed under ``except`` with that reason, and ``make
+       eco-masks`` compares the merged li1 shapes of both GDS files
+       instead.
+     - frozen check, ``make eco-masks``: li1 unchanged, mcon, met1 to met4
+       and via to via3 changed (eco-3)
+   * - DR-32
+     - medium
+     - The new scan links have no delay cell to fix hold with, and shift
+       hold at ff is the tightest check of release 1.1.
+     - The flop joins chain 6 between ``phase_set`` and ``bcr``, whose
+       clock arrivals at ff lie within 3 ps of its own.
+     - shift hold at ff in sign-off and flat timing (eco-3)
+   * - DR-33
+     - medium
+     - A fresh flat synthesis of the patched RTL can restructure unchanged
+       logic, so that ``equiv`` leaves points undecided.
+     - Not needed: the fresh synthesis of the patched copy proved equal in
+       ``equiv``, so the reference is that synthesis alone.
+     - ``equiv`` of the patched top (eco-1, eco-2, eco-3)

@@ -367,7 +367,9 @@ The flops and the clock gate are ordinary sinks of the clock tree and are
 not dont_touch, because the tree builder will not reach a sink through a
 dont_touch cell, and a flop with a constant clock would be an untimed
 register. They are on no scan chain, since the groups are inserted after
-the chains are stitched. Each group is created at its grid point after the
+the chains are stitched. A spare flop that a metal-only change uses joins a
+chain then, as ``spare_region_g01_sdfrtp_2_0`` joined chain 6 in release
+1.2. Each group is created at its grid point after the
 first global placement and is legalized with the rest of the cells, with
 one free site on each side of ``conb_1``.
 

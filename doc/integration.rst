@@ -67,8 +67,8 @@ listed in ``power_sources.toml`` of the top's layout build). Static IR drop
 is shared out between the levels: 2% of the supply for the top and 1% for
 the slice, inside the specification's 3% a rail. At the workload's power,
 with each SRAM taken as 5 mW, the measured drops are 0.18% at the top
-(3.22 mV) and 0.005% inside the slice (runs top-18 and slice-8). The block
-takes 88.6 mW at the typical corner on the workload (top-18), of which
+(3.22 mV) and 0.005% inside the slice (runs eco-3 and slice-9). The block
+takes 88.6 mW at the typical corner on the workload (eco-3), of which
 about 4.3 mW are the spare cells' clock sinks and the tree that reaches
 them.
 
@@ -77,10 +77,10 @@ Clock
 
 ``core_clk`` enters at the southwest corner and is taken as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``. The block's own tree brings it to every flop
-and macro clock pin within 5.397 ns at ss_100C_1v60 with the late derate,
-and the core flops lie within 0.434 ns of each other. The four taps of the
+and macro clock pin within 5.399 ns at ss_100C_1v60 with the late derate,
+and the core flops lie within 0.437 ns of each other. The four taps of the
 H-tree, one at each slice's clock pin, arrive within 0.029 ns of each other
-(``make clock-targets``, top-18). The tap positions and arrivals, and the
+(``make clock-targets``, eco-3; 5.397 and 0.434 ns in release 1.1). The tap positions and arrivals, and the
 scripts that build and balance the tree, are part of the hand-off.
 ``hclk`` enters on the south edge and reaches its 71 flops in about 1.6 ns
 at ss_100C_1v60 (the tree's own estimate, top-18).
@@ -137,11 +137,11 @@ output) are written without it, so the chip's own derate applies to them.
 ``make model-check`` compares the models with flat timing of the routed
 design at ss_100C_1v60 and ff_n40C_1v95, at zero input slew and no load
 beyond the pin's own, and fails where a port group's worst bit differs by
-more than 50 ps. On release 1.1 (top-18) every group of the top's own
+more than 50 ps. On release 1.2 (eco-3) every group of the top's own
 ports agrees within 8 ps. ``in_lane`` reaches into the slices through the
-slice's view, and its worst hold requirement in the model is 49.9 ps
+slice's view, and its worst hold requirement in the model is 49.6 ps
 smaller than in flat timing at ss_100C_1v60 (29 ps at ff_n40C_1v95), inside
-the bound by 0.1 ps. On release 1.0 it was 53 ps, and the check failed
+the bound by 0.4 ps (49.9 ps in release 1.1). On release 1.0 it was 53 ps, and the check failed
 there (``runs/handoff_1_1.rst``). The chip should keep 50 ps of its own
 margin on ``in_lane`` hold when it times the block from the models.
 
@@ -223,20 +223,43 @@ channels and lane strips hold repeaters only and have no groups. The
 instance names start with ``spare_``, and the hand-off's ``spares.txt`` of
 each level lists every spare cell with its place.
 
-A metal-only change is made on the routed database of the release:
+A metal-only change is made on the routed database of the release, as
+release 1.2 was:
 
-#. The changed RTL is synthesized, and the new gates are mapped onto
-   spares near the registers that they feed. The changed netlist must be
-   proven equivalent to the changed RTL before any wire is touched.
-#. On the routed database, the spares are reconnected and every net whose
-   pins changed loses its wires. Only those nets are routed again, with
-   incremental global routing and the detailed router. No cell moves and
-   no cell is added, so fill stays where it is.
-#. The changed database is extracted and timed at every corner, and the
-   ECO's own sign-off configuration compares it with release 1.1 in its
-   frozen check: the same cells in the same places, fill included, and
-   the same ports, pins and outline, so that only the metal and via
-   layers differ.
+#. The change of RTL, testbench and model is a patch in ``eco/``, which the
+   build applies to a copy, so that ``rtl/`` and the flow stay at the
+   release and ``make`` rebuilds its databases exactly. The bench, coverage
+   and mutants run on the patched copy, and its synthesis is the reference
+   of the equivalence check.
+#. The new logic is mapped by hand onto spares near the logic it joins.
+   ``flow/eco/release_1_2.tcl`` lists every pin with the net it joins. A
+   spare flop keeps its clock pin on the tree and takes the reset net of
+   its neighbour register, and it joins a scan chain between two flops
+   whose clock arrivals are close to its own, because no delay cell is free
+   to mend hold on the new links. A long new net is driven by a group's
+   ``buf_4``.
+#. The patch stage (``make eco-top``) runs only on a base whose top DEF
+   and slice views equal the release's MD5 sums (``runs/release_1_1.md5``).
+   It reconnects the pins on the routed database and stops if a cell moved
+   or changed or if a changed net had wiring on met5. The changed nets lose
+   their wires and are routed on met1 to met4 in a session of their own
+   from the DEF, in which every other net, clock nets included, is held as
+   special wiring, so that no other wire moves. Their wiring is spliced
+   into the patched DEF, and the antenna check runs before the patched
+   database, DEF, netlists, scan listing and spare list are written.
+#. The ECO's sign-off configuration (``signoff/tc_top_eco.toml``) holds the
+   patched top to the release's DEF: the same cells in the same places,
+   fill included, the same ports, pins, outline and clock tree, and li1,
+   met5 and via4 unchanged. ``make eco-masks`` compares every layer of the
+   two GDS files, and only mcon, met1 to met4 and via to via3 may differ.
+   The project's own scripts and the hand-off then run on the patched top.
+
+Release 1.2 used 15 spare cells of three groups of the top region
+(``spare_region_g00``, ``g01`` and ``g03``) and left 735 in the top and all
+240 of each slice. The patched top's ``spares.txt`` in the hand-off marks
+each used cell with the nets it joins. The changed masks are mcon, met1 to
+met4 and via to via3; a chip that takes release 1.2 after release 1.1 needs
+only those masks again.
 
 Resets
 ------
@@ -303,7 +326,8 @@ Scan chains
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
      - chain ``k mod 2`` of slice ``k / 2`` (``u_slice0`` to ``u_slice3``)
-     - 2,413 or 2,414 (849 or 850 of the top's, 1,564 of the slice's)
+     - 2,414 on chains 3, 5 and 6, 2,413 on the others (850 or 849 of the
+       top's, 1,564 of the slice's). Chain 6 held 2,413 before release 1.2.
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
@@ -314,7 +338,10 @@ The chains are stitched by location after the first global placement. The
 top's flops of a core chain can stand ahead of its slice, behind it or on
 both sides, and the stitched order is written to ``scan_order.txt`` in the
 top's layout reports. No chain hands a synchronizer's first stage to a port
-or to a slice. The SRAM macros are not on any chain.
+or to a slice. The SRAM macros are not on any chain. In release 1.2 the
+``orbit_error`` flop, a spare flop, was joined to chain 6 in metal between
+``u_fast_control.phase_set`` and ``u_fast_control.bcr``, and the patched
+top's ``scan_order.txt`` lists it there.
 
 Shift mode needs ``scan_en`` and ``test_mode`` at 1 and both clock pins at
 20 MHz (50 ns). ``scan_en`` selects the scan input of every flop and drives
@@ -399,7 +426,7 @@ Flat timing across both levels, on the sign-off parasitics of both, meets
 every budget in both modes: the worst setup slack is +0.452 ns at
 ss_100C_1v60, inside a slice, and the worst hold slack +0.093 ns at
 ff_n40C_1v95, on a path from ``scan_in[5]`` to the first flop of its chain
-(run top-18).
+(run eco-3, as in release 1.1's top-18).
 
 AHB slave
 ---------

@@ -392,9 +392,13 @@ cells behind ``tc_clock_gate``. Pipeline registers that load once per
 crossing are gated on the crossing phase, and configuration registers on
 their write strobe.
 
-Scan chain lengths follow the layout. In the stitched top, chains 0 to 7
-hold 2,413 or 2,414 flops (849 or 850 of the top's, the rest in one of the
-slice's two chains of 1,564), and chain 8 holds the 71 ``hclk`` flops.
+Scan chain lengths follow the layout. In the stitched top of releases 1.0
+and 1.1, chains 0 to 7 hold 2,413 or 2,414 flops (849 or 850 of the top's,
+the rest in one of the slice's two chains of 1,564), 2,414 on chains 3 and
+5, and chain 8 holds the 71 ``hclk`` flops. From release 1.2 the
+``orbit_error`` flop stands on chain 6 between ``phase_set`` and ``bcr``, so
+chain 6 holds 2,414 flops (850 of the top's) and chains 3, 5 and 6 are the
+longest.
 
 Size and outline
 ----------------

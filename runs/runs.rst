@@ -228,10 +228,42 @@ router's own count.
      - 8,937
      - 0
      - 4.287 mm², as top-17 and slice-7
+   * - eco-1
+     - release 1.2 patch stage on release 1.1's routed top, 14 spares;
+       sign-off fails slew and capacitance on the 460 um set net and the
+       frozen check's li1
+     - +0.460
+     - 0
+     - +0.098
+     - not reported
+     - 0
+     - as top-18, 35 nets rerouted
+   * - eco-2
+     - the set net driven by a spare ``buf_4``, 15 spares; the record row
+     - +0.460
+     - 0
+     - +0.099
+     - not reported
+     - 0
+     - as top-18, 36 nets rerouted
+   * - eco-3, slice-9
+     - ``make signoff`` from a clean checkout of release 1.2, SIGNOFF PASS
+       for ``tc_slice`` and ``tc_top_eco``
+     - +0.460
+     - 0
+     - +0.099
+     - not reported
+     - 0
+     - as eco-2, 0 cells added or moved
 
-Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-8), ``top.rst`` (top-study, top-1 to
-top-18), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
+Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9), ``top.rst`` (top-study, top-1 to
+top-18), ``eco.rst`` (eco-1 to eco-3, release 1.2's metal-only change), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
-and target script excerpts and the spare reports of the closing run of
-release 1.1 (slice-8, top-18) are in ``excerpts/``, with top-12's target
-script lines in ``excerpts/targets_top12.txt``.
+and target script excerpts of the closing run of release 1.2 (slice-9,
+eco-3) and the patch stage's reports are in ``excerpts/``, with the target
+script lines of release 1.1's closing run in
+``excerpts/targets_release_1_1.txt``, its spare reports in
+``excerpts/spares_tc_slice.txt`` and ``excerpts/spares_tc_top.txt``, and
+top-12's target script lines in ``excerpts/targets_top12.txt``. In the
+patch runs the global router on the 36 changed nets reports no overflow
+figure, only its routed length.

@@ -198,3 +198,12 @@ slice-8 is the slice of the closing run of release 1.1, ``make signoff``
 from a clean clone of commit 140ee21 at 8 threads. It gave SIGNOFF PASS with
 28 checks and every figure of slice-7, the record included
 (``excerpts/signoff_tc_slice.txt``, ``excerpts/spares_tc_slice.txt``).
+
+slice-9
+-------
+
+slice-9 is the slice of the closing run of release 1.2, ``make signoff``
+from a clean clone of commit 864cd8f at 8 threads. The slice does not
+change in release 1.2: its views equal release 1.1's sums, and it gave
+SIGNOFF PASS with 28 checks and every figure of slice-8, the record
+included (``excerpts/signoff_tc_slice.txt``).
