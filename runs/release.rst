@@ -1,3 +1,68 @@
+Release 1.2
+===========
+
+The release was built from commit 864cd8f. Later commits up to the tag
+``v1.2`` change documents and run records only. It adds STATUS bit 3
+``orbit_error`` and the layout revision in ID to release 1.1's routed top
+in metal only, on 15 of its spare cells (``eco.rst``). ``rtl/``, the
+testbench, the model, the constraints and the layout flow are those of
+release 1.1, and the change of RTL and bench is ``eco/release_1_2.patch``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 864cd8f with an empty
+       ``build/``, at 8 threads (slice-9, eco-3)
+     - 43 min
+     - release 1.1 rebuilt to its sums, the patch stage, SIGNOFF PASS for
+       ``tc_slice`` (28 checks) and ``tc_top_eco`` (32 checks); mask
+       comparison, scan flush, flat timing, clock targets and layout
+       targets pass. ``signoff: every level and script passed``
+   * - ``make handoff`` in the same clone
+     - 13 s
+     - 42 views of the slice and the patched top in ``build/handoff/``,
+       listed with sizes and MD5 sums in ``manifest.txt``; the slice's LEF
+       and Liberty views have release 1.1's sums
+   * - ``make handoff-clock-check``, ``make model-check``, ``make
+       model-check-bad``
+     - 44 s
+     - all pass, the slow corner's ``in_lane`` hold 49.6 ps optimistic
+       against the 50 ps bound (49.9 ps in release 1.1)
+   * - ``signoff run signoff/tc_slice.toml --release``
+     - 7 min
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff run signoff/tc_top_eco.toml --release``
+     - 24 min
+     - SIGNOFF PASS, 32 checks
+   * - ``.ci/run`` in a clean clone of 4ecfa7a with an empty ``HOME``
+     - 16.5 min
+     - exit 0, ``flow: 14 passed, 0 failed``; the bench, coverage and
+       mutants on both release 1.1's RTL and the patched copy
+
+Release 1.1 against 1.2
+-----------------------
+
+The figures are in ``eco.rst``. No cell was added, removed, resized or
+moved, the masks that changed are mcon, met1 to met4 and via to via3, and
+setup, hold, power, IR drop and the clock figures of the top stayed within
+3 ps, 0.01 mW and 0.01 points of release 1.1's.
+
+Not run
+-------
+
+- No simulation of the patched netlist with back-annotated delays.
+- Release 1.1's own top configuration on the rebuilt base, whose DEF is
+  held to release 1.1's signed-off one by its MD5 sum instead.
+- The SRAM's timing at the slow and fast corners rests on its typical view
+  with a 10% derate.
+
 Release 1.1
 ===========
 
