@@ -275,8 +275,9 @@ targets: flat-timing clock-targets layout-targets
 
 # Every level to GDS and the sign-off runs, then the project's own scripts.
 # The base is release 1.1's slice and top, rebuilt and held to release 1.1's
-# sums; release 1.2 is the patch stage on that top, signed off under its own
-# configuration, and the own scripts judge the patched top. Every step runs,
+# sums; release 1.2 is the patch stage on that top, held to release 1.2's
+# sum, signed off under its own configuration, and the own scripts judge the
+# patched top. Every step runs,
 # and the target fails at the end if any of them failed. The layout repeats
 # exactly only at one thread count, which is pinned here.
 SIGNOFF_THREADS := 8
@@ -288,6 +289,7 @@ signoff:
 	$(MAKE) gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed top-layout"; \
 	$(MAKE) eco-guard eco-guard-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed release-1.1-guard"; \
 	$(MAKE) eco-source synth-eco gds-eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco-layout"; \
+	$(MAKE) eco-release eco-release-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed release-1.2-sum"; \
 	signoff run signoff/tc_top_eco.toml --out $(SIGNOFF_OUT)/tc_top_eco -j $(SIGNOFF_THREADS) || failed="$$failed tc_top_eco"; \
 	$(MAKE) eco-masks eco-masks-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco_masks"; \
 	$(MAKE) scan-flush-slice scan-flush-eco SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \

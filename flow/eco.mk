@@ -80,6 +80,31 @@ $(ECO_TOP)/tc_top.gds: $(ECO_TOP)/9_final.def $(SLICE)/tc_slice.gds flow/common/
 	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(SLICE_VIEWS)/tc_slice.lef,--lef $(lef)) \
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --gds $(SLICE)/tc_slice.gds --out $@
 
+# The patch stage must repeat release 1.2's patched top exactly: its DEF is
+# held to the sum of the clean build of release 1.2.
+RELEASE_1_2_SUMS := runs/release_1_2.md5
+define release_guard
+md5sum --check $(1) > $(2) 2>&1 || { cat $(2); echo "eco: the patched top is not release 1.2"; exit 1; }
+endef
+
+.PHONY: eco-release eco-release-bad
+eco-release: $(ECO)/release_guard.txt
+
+$(ECO)/release_guard.txt: $(ECO_TOP)/9_final.def $(RELEASE_1_2_SUMS)
+	$(call release_guard,$(RELEASE_1_2_SUMS),$@.new)
+	mv $@.new $@
+
+# the comparison must stop on a copy of the patched DEF with one coordinate
+# changed
+ECO_RELEASE_BAD := $(ECO)/release_bad
+eco-release-bad: $(ECO_TOP)/9_final.def
+	rm -rf $(ECO_RELEASE_BAD)
+	mkdir -p $(ECO_RELEASE_BAD)/$(ECO_TOP)
+	sed '0,/ PLACED ( \([0-9]*\)0 /s// PLACED ( \11 /' $< > $(ECO_RELEASE_BAD)/$<
+	sed 's|  |  $(ECO_RELEASE_BAD)/|' $(RELEASE_1_2_SUMS) > $(ECO_RELEASE_BAD)/sums.md5
+	! ( $(call release_guard,$(ECO_RELEASE_BAD)/sums.md5,$(ECO_RELEASE_BAD)/guard.txt) )
+	grep -q "9_final.def: FAILED" $(ECO_RELEASE_BAD)/guard.txt
+
 # Masks of the patched top against release 1.1's: only mcon, met1 to met4
 # and via to via3 may differ.
 ECO_MASKS := mcon met1 via met2 via2 met3 via3 met4
