@@ -47,6 +47,15 @@ $(POPPY) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY=#1 +incdir+tb --top $(2) --seed $
 grep -E '^(BENCH|FOUR-STATE) PASS$$' $(5)
 endef
 
+# a bench run in the simulator that must fail on a given check: file list,
+# top, seed, plusargs, log, text of the ERROR line. Only BENCH FAIL counts
+# as failing, so a crash or a compile error fails the target instead.
+define simulate_failing
+$(POPPY) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY=#1 +incdir+tb --top $(2) --seed $(3) $(4) > $(5) 2>&1 || true
+grep -q '^BENCH FAIL$$' $(5) || { tail -20 $(5); echo "$(5): the run did not fail"; exit 1; }
+grep '^ERROR' $(5) | grep -m 1 -F '$(6)' || { grep '^ERROR' $(5); echo "$(5): no ERROR line holds '$(6)'"; exit 1; }
+endef
+
 # scan flush of a stitched netlist in the simulator: work folder, further
 # arguments of scripts/scan_flush.py
 define scan_flush
