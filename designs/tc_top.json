@@ -44,18 +44,18 @@
     ],
     "seconds": 9,
     "plusargs": [
-      "+test=workload",
-      "+test=case +case=slips_a",
-      "+test=case +case=slips_b",
-      "+test=test_mode +case=slips_c",
-      "+test=skew +case=skew",
-      "+test=case +case=fold",
-      "+test=case +case=maximum",
-      "+test=relock +case=lock",
-      "+test=event_count +case=orbit",
-      "+test=reset_core +case=fold +verilator+rand+reset+2",
-      "+test=reset_ahb +case=slips_b",
-      "+test=ahb +case=workload"
+      "+test=workload +revision=00",
+      "+test=case +case=slips_a +revision=00",
+      "+test=case +case=slips_b +revision=00",
+      "+test=test_mode +case=slips_c +revision=00",
+      "+test=skew +case=skew +revision=00",
+      "+test=case +case=fold +revision=00",
+      "+test=case +case=maximum +revision=00",
+      "+test=relock +case=lock +revision=00",
+      "+test=event_count +case=orbit +revision=00",
+      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=00",
+      "+test=reset_ahb +case=slips_b +revision=00",
+      "+test=ahb +case=workload +revision=00"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,32 +34,32 @@
   "bench": {
     "top": "tc_top_tb",
     "files": [
-      "build/eco/source/tb/tc_top_tb.sv"
+      "tb/tc_top_tb.sv"
     ],
     "inc": [
-      "build/eco/source/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
     ],
     "seconds": 9,
     "plusargs": [
-      "+test=workload",
-      "+test=case +case=slips_a",
-      "+test=case +case=slips_b",
-      "+test=test_mode +case=slips_c",
-      "+test=skew +case=skew",
-      "+test=case +case=fold",
-      "+test=case +case=maximum",
-      "+test=relock +case=lock",
-      "+test=event_count +case=orbit",
-      "+test=reset_core +case=fold +verilator+rand+reset+2",
-      "+test=reset_ahb +case=slips_b",
-      "+test=ahb +case=workload"
+      "+test=workload +revision=01",
+      "+test=case +case=slips_a +revision=01",
+      "+test=case +case=slips_b +revision=01",
+      "+test=test_mode +case=slips_c +revision=01",
+      "+test=skew +case=skew +revision=01",
+      "+test=case +case=fold +revision=01",
+      "+test=case +case=maximum +revision=01",
+      "+test=relock +case=lock +revision=01",
+      "+test=event_count +case=orbit +revision=01",
+      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=01",
+      "+test=reset_ahb +case=slips_b +revision=01",
+      "+test=ahb +case=workload +revision=01"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/tc_model.py",
+  "model": "model/tc_model.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "tc_slice"

@@ -118,132 +118,3 @@ index 35bb962..dee3a8d 100644
      .buffer_ready   (buffer_ready),
      .frame_written  (frame_written),
      .offset         (offset),
-diff --git a/tb/tc_tests.svh b/tb/tc_tests.svh
-index 3fb215a..fe3c773 100644
---- a/tb/tc_tests.svh
-+++ b/tb/tc_tests.svh
-@@ -716,10 +716,93 @@ task automatic load_relock_case();
-     case_status[s] = 32'h0000_0007;
- endtask
- 
-+// fast_bcr in the first or second cycle of a crossing, a few cycles ahead
-+task automatic send_fast_bcr(bit second_cycle);
-+  longint cycle;
-+  cycle = core_cycle + 4;
-+  if (((cycle - play_t0) % 2 == 1) != second_cycle)
-+    cycle++;
-+  late_bcr_cycle = cycle;
-+  wait_cycle(cycle + 4);
-+  late_bcr_cycle = -1;
-+endtask
-+
-+// orbit_error and bcr_error, their clears and hresetn, with the phase set and the lanes idle
-+localparam int CLEAR_ATTEMPTS = 12;
-+
-+task automatic check_orbit_error();
-+  logic [31:0] data;
-+  logic [31:0] flags;
-+  longint pair_cycle;
-+  realtime edge_time;
-+  int splits;
-+  bit both_seen;
-+
-+  // a fast_bcr in the second cycle sets bcr_error only, one in the first cycle away from crossing 0 orbit_error
-+  send_fast_bcr(1'b1);
-+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_READY, "after fast_bcr in a second cycle");
-+  send_fast_bcr(1'b0);
-+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_ORBIT_ERROR | STATUS_READY,
-+                "after fast_bcr in a first cycle away from crossing 0");
-+
-+  // each error bit clears its own flag alone
-+  write_reg(STATUS_ADDR, ~(STATUS_BCR_ERROR | STATUS_ORBIT_ERROR));
-+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_ORBIT_ERROR | STATUS_READY,
-+                "after a write of the other bits");
-+  write_reg(STATUS_ADDR, STATUS_ORBIT_ERROR);
-+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_READY, "after orbit_error was cleared");
-+  send_fast_bcr(1'b0);
-+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_ORBIT_ERROR | STATUS_READY,
-+                "after a second misplaced fast_bcr");
-+  write_reg(STATUS_ADDR, STATUS_BCR_ERROR);
-+  expect_status(STATUS_PHASE | STATUS_ORBIT_ERROR | STATUS_READY, "after bcr_error was cleared");
-+  pulse_hresetn();
-+  expect_status(STATUS_PHASE | STATUS_ORBIT_ERROR | STATUS_READY, "after hresetn alone");
-+
-+  // Both flags are cleared by one write while fast_bcr is high in the second cycle of a crossing and in
-+  // the first cycle of the next, which sets bcr_error one cycle before orbit_error. The pair moves one
-+  // cycle later at each attempt, so exactly one attempt sets orbit_error in the cycle of the clear and
-+  // leaves it set with bcr_error clear. Each write starts on an hclk edge in mid core cycle, so that the
-+  // bridge takes the same number of core cycles every time.
-+  splits = 0;
-+  both_seen = 1'b0;
-+  for (int attempt = 0; attempt < CLEAR_ATTEMPTS; attempt++) begin
-+    hclk_cycles(6);
-+    do begin
-+      @(posedge hclk);
-+      edge_time = $realtime;
-+      pair_cycle = core_cycle + 2 + attempt;
-+      @(posedge core_clk);
-+    end while ($realtime - edge_time < 0.2 * core_period || $realtime - edge_time > 0.8 * core_period
-+               || (pair_cycle - play_t0) % 2 == 0);
-+    late_bcr_cycle = pair_cycle;
-+    extra_bcr_cycle = pair_cycle + 1;
-+    write_reg(STATUS_ADDR, STATUS_BCR_ERROR | STATUS_ORBIT_ERROR);
-+    wait_cycle(pair_cycle + 4);
-+    late_bcr_cycle = -1;
-+    extra_bcr_cycle = -1;
-+    read_reg(STATUS_ADDR, data);
-+    flags = data & (STATUS_BCR_ERROR | STATUS_ORBIT_ERROR);
-+    if ((data & ~flags) !== (STATUS_PHASE | STATUS_READY))
-+      fail($sformatf("STATUS reads 0x%08h in clear attempt %0d", data, attempt));
-+    if (flags == STATUS_ORBIT_ERROR && !both_seen)
-+      splits++;
-+    else if (flags == (STATUS_BCR_ERROR | STATUS_ORBIT_ERROR))
-+      both_seen = 1'b1;
-+    else if (flags != 32'h0 || splits > 0 || both_seen)
-+      fail($sformatf("STATUS reads 0x%08h in clear attempt %0d, after %0d attempts with orbit_error alone", data,
-+                     attempt, splits));
-+  end
-+  if (splits != 1 || !both_seen)
-+    fail($sformatf("%0d of %0d clear attempts left orbit_error alone, one must", splits, CLEAR_ATTEMPTS));
-+endtask
-+
- // three missed headers right after the lock keep it, since the miss count starts at zero
- task automatic test_relock();
-   test_lock();
-+  check_orbit_error();
-   pulse_core_reset();
-+  expect_status(32'h0, "after a core reset", ~STATUS_READY);
-   load_relock_case();
-   configure_case();
-   play_case(0);
-@@ -734,6 +817,13 @@ task automatic test_event_count();
-   logic [31:0] count [2];
-   longint crossing [2];
-   test_case();
-+
-+  // fast_bcr on time at the start of the third orbit
-+  late_bcr_cycle = play_t0 + 4 * ORBIT;
-+  wait_cycle(late_bcr_cycle + 4);
-+  late_bcr_cycle = -1;
-+  expect_status(STATUS_PHASE | STATUS_READY, "after fast_bcr in crossing 0");
-+
-   for (int i = 0; i < 2; i++) begin
-     wait_cycle(play_t0 + 2 * (COUNT_CARRY - 48 + 96 * i));
-     crossing[i] = (core_cycle - play_t0) / 2;
-diff --git a/tb/tc_top_tb.sv b/tb/tc_top_tb.sv
-index e7fe09a..f7bd725 100644
---- a/tb/tc_top_tb.sv
-+++ b/tb/tc_top_tb.sv
-@@ -13,10 +13,11 @@ module tc_top_tb;
-   localparam logic [11:0] LANE_STATUS_ADDR = 12'h040;
-   localparam logic [11:0] GAIN_ADDR = 12'h400;
-   localparam logic [11:0] THRESHOLD_ADDR = 12'h600;
--  localparam logic [31:0] ID_VALUE = 32'h7C01_0100;
-+  localparam logic [31:0] ID_VALUE = 32'h7C01_0101;
-   localparam logic [31:0] STATUS_PHASE = 32'h1;
-   localparam logic [31:0] STATUS_BCR_ERROR = 32'h2;
-   localparam logic [31:0] STATUS_READY = 32'h4;
-+  localparam logic [31:0] STATUS_ORBIT_ERROR = 32'h8;
- 
-   // ports
-   logic core_clk = 1'b0;

@@ -5,15 +5,15 @@ ECO_SOURCE := $(ECO)/source
 ECO_PATCH := eco/release_1_2.patch
 ECO_TOP_RTL = $(patsubst %,$(ECO_SOURCE)/%,$(TOP_RTL))
 
-# the patched copy of the RTL, bench and model
+# the patched copy of the RTL
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/patched
 
-$(eval $(call digest_rule,eco-source,$(ECO_PATCH) $(TOP_RTL) $(wildcard tb/*) $(wildcard model/*.py)))
+$(eval $(call digest_rule,eco-source,$(ECO_PATCH) $(TOP_RTL)))
 $(ECO_SOURCE)/patched: $(call digest,eco-source)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r rtl $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 

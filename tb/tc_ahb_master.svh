@@ -251,8 +251,8 @@ task automatic wait_core_ready();
   for (int attempt = 0; attempt < 64; attempt++) begin
     ahb_single(ahb_item(NONSEQ, 1'b0, WORD, ID_ADDR), reply);
     if (!reply.error && !reply.aborted) begin
-      if (reply.rdata !== ID_VALUE)
-        fail($sformatf("ID reads 0x%08h", reply.rdata));
+      if (reply.rdata !== id_value)
+        fail($sformatf("ID reads 0x%08h, expected 0x%08h", reply.rdata, id_value));
       return;
     end
   end

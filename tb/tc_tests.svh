@@ -39,7 +39,7 @@ endtask
 // every register at its reset value, apart from the buffer-ready flag
 task automatic expect_reset_values();
   logic [31:0] data;
-  expect_reg(ID_ADDR, ID_VALUE, "ID");
+  expect_reg(ID_ADDR, id_value, "ID");
   expect_reg(CONTROL_ADDR, 32'h0, "CONTROL");
   read_reg(STATUS_ADDR, data);
   if ((data & ~STATUS_READY) !== 32'h0)
@@ -78,11 +78,33 @@ task automatic expect_configured();
   read_burst(THRESHOLD_ADDR, 48, 1'b0);
 endtask
 
+function automatic string status_fields(logic [31:0] bits);
+  string names [$];
+  string text;
+  if ($isunknown(bits))
+    return "unknown bits";
+  if (bits[0])
+    names.push_back("bit 0 phase set");
+  if (bits[1])
+    names.push_back("bit 1 bcr_error");
+  if (bits[2])
+    names.push_back("bit 2 buffer ready");
+  if (bits[3])
+    names.push_back("bit 3 orbit_error");
+  if (bits[31:4] != 28'h0)
+    names.push_back("bits 31:4");
+  text = "";
+  foreach (names[i])
+    text = i == 0 ? names[i] : {text, ", ", names[i]};
+  return text;
+endfunction
+
 task automatic expect_status(logic [31:0] value, string what, logic [31:0] mask = 32'hFFFF_FFFF);
   logic [31:0] data;
   read_reg(STATUS_ADDR, data);
   if ((data & mask) !== value)
-    fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h", data, what, value));
+    fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h (differs in %s)", data, what, value,
+                   status_fields((data & mask) ^ value)));
 endtask
 
 task automatic wait_address_phase(int tag);
@@ -443,12 +465,12 @@ task automatic test_ahb();
   expect_reset_values();
   for (int b = 0; b < 4; b++) begin
     read_reg(12'(b), data, 1'b0, BYTE);
-    if (data !== ID_VALUE)
+    if (data !== id_value)
       fail($sformatf("byte read of ID at %0d gives 0x%08h", b, data));
   end
   for (int h = 0; h < 4; h += 2) begin
     read_reg(12'(h), data, 1'b0, HALF);
-    if (data !== ID_VALUE)
+    if (data !== id_value)
       fail($sformatf("halfword read of ID at %0d gives 0x%08h", h, data));
   end
   read_reg(GAIN_ADDR + 12'h3, data, 1'b0, BYTE);
@@ -466,7 +488,7 @@ task automatic test_ahb();
 
   // read-only registers and fields
   write_reg(ID_ADDR, 32'h0);
-  expect_reg(ID_ADDR, ID_VALUE, "ID after a write");
+  expect_reg(ID_ADDR, id_value, "ID after a write");
   write_reg(EVENT_COUNT_ADDR, 32'h1234_5678);
   expect_reg(EVENT_COUNT_ADDR, 32'h0, "EVENT_COUNT after a write");
   write_reg(STATUS_ADDR, 32'hFFFF_FFFF);
@@ -716,10 +738,123 @@ task automatic load_relock_case();
     case_status[s] = 32'h0000_0007;
 endtask
 
+// crossing counter as the bench reckons it, from the last fast_bcr in a first cycle
+longint crossing_zero_cycle = 0;
+
+function automatic void restart_crossings(longint cycle);
+  if ((cycle - crossing_zero_cycle) / 2 % ORBIT == 0)
+    fail($sformatf("fast_bcr in cycle %0d finds crossing 0, so it cannot set orbit_error", cycle));
+  crossing_zero_cycle = cycle;
+endfunction
+
+// fast_bcr in the first or second cycle of a crossing, a few cycles ahead
+task automatic send_fast_bcr(bit second_cycle);
+  longint cycle;
+  cycle = core_cycle + 4;
+  if (((cycle - play_t0) % 2 == 1) != second_cycle)
+    cycle++;
+  if (!second_cycle)
+    restart_crossings(cycle);
+  late_bcr_cycle = cycle;
+  wait_cycle(cycle + 4);
+  late_bcr_cycle = -1;
+endtask
+
+// bcr_error and orbit_error with the phase set and the lanes idle. The stimulus is the same at every
+// revision, and orbit_bit holds what STATUS bit 3 must show once orbit_error is set.
+localparam int CLEAR_ATTEMPTS = 12;
+
+task automatic check_orbit_error();
+  logic [31:0] data;
+  logic [31:0] flags [CLEAR_ATTEMPTS];
+  logic [31:0] expected;
+  longint pair_cycle;
+  realtime edge_time;
+  int meeting;
+  bit fits;
+  string seen;
+
+  // a second-cycle fast_bcr sets bcr_error alone, a first-cycle one away from crossing 0 orbit_error
+  crossing_zero_cycle = play_t0;
+  send_fast_bcr(1'b1);
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_READY, "after fast_bcr in a second cycle");
+  send_fast_bcr(1'b0);
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | orbit_bit | STATUS_READY,
+                "after fast_bcr in a first cycle away from crossing 0");
+
+  // each error bit clears its own flag alone, and hresetn clears neither
+  write_reg(STATUS_ADDR, ~(STATUS_BCR_ERROR | STATUS_ORBIT_ERROR));
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | orbit_bit | STATUS_READY, "after a write of the other bits");
+  write_reg(STATUS_ADDR, STATUS_ORBIT_ERROR);
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | STATUS_READY, "after a write of 1 to bit 3");
+  send_fast_bcr(1'b0);
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | orbit_bit | STATUS_READY,
+                "after a second fast_bcr in a first cycle away from crossing 0");
+  pulse_hresetn();
+  expect_status(STATUS_PHASE | STATUS_BCR_ERROR | orbit_bit | STATUS_READY, "after hresetn alone");
+  write_reg(STATUS_ADDR, STATUS_BCR_ERROR);
+  expect_status(STATUS_PHASE | orbit_bit | STATUS_READY, "after a write of 1 to bit 1");
+
+  // One write clears both flags while fast_bcr is high in the second cycle of a crossing and in the first
+  // cycle of the next, which sets bcr_error one cycle ahead of orbit_error. The pair moves one core cycle
+  // later at each attempt. Each write starts on an hclk edge in mid core cycle, so that the bridge takes the
+  // same number of core cycles every time.
+  for (int attempt = 0; attempt < CLEAR_ATTEMPTS; attempt++) begin
+    hclk_cycles(6);
+    do begin
+      @(posedge hclk);
+      edge_time = $realtime;
+      pair_cycle = core_cycle + 2 + attempt;
+      @(posedge core_clk);
+    end while ($realtime - edge_time < 0.2 * core_period || $realtime - edge_time > 0.8 * core_period
+               || (pair_cycle - play_t0) % 2 == 0);
+    restart_crossings(pair_cycle + 1);
+    late_bcr_cycle = pair_cycle;
+    extra_bcr_cycle = pair_cycle + 1;
+    write_reg(STATUS_ADDR, STATUS_BCR_ERROR | STATUS_ORBIT_ERROR);
+    wait_cycle(pair_cycle + 4);
+    late_bcr_cycle = -1;
+    extra_bcr_cycle = -1;
+    read_reg(STATUS_ADDR, data);
+    flags[attempt] = data & (STATUS_BCR_ERROR | STATUS_ORBIT_ERROR);
+    if ((data & ~flags[attempt]) !== (STATUS_PHASE | STATUS_READY))
+      fail($sformatf("STATUS reads 0x%08h in clear attempt %0d", data, attempt));
+  end
+
+  // The clear lands after the pair in the first attempts and before it in the last. In the one attempt in
+  // which it meets the set of orbit_error, bcr_error was set a cycle earlier and is cleared, and the set wins,
+  // so orbit_error stands alone. Where orbit_error is absent that attempt reads as the ones before it.
+  meeting = -1;
+  for (int candidate = 0; candidate < CLEAR_ATTEMPTS - 1 && meeting < 0; candidate++) begin
+    fits = 1'b1;
+    for (int attempt = 0; attempt < CLEAR_ATTEMPTS; attempt++) begin
+      if (attempt < candidate)
+        expected = 32'h0;
+      else if (attempt == candidate)
+        expected = orbit_bit;
+      else
+        expected = STATUS_BCR_ERROR | orbit_bit;
+      if (flags[attempt] !== expected)
+        fits = 1'b0;
+    end
+    if (fits)
+      meeting = candidate;
+  end
+  if (meeting < 0) begin
+    seen = "";
+    foreach (flags[attempt])
+      seen = {seen, $sformatf(" %0h", flags[attempt])};
+    fail($sformatf("STATUS error flags over the clear attempts read%s, expected 0, then %0h once, then %0h", seen,
+                   orbit_bit, STATUS_BCR_ERROR | orbit_bit));
+  end
+endtask
+
 // three missed headers right after the lock keep it, since the miss count starts at zero
 task automatic test_relock();
   test_lock();
+  check_orbit_error();
   pulse_core_reset();
+  expect_status(32'h0, "after a core reset", ~STATUS_READY);
   load_relock_case();
   configure_case();
   play_case(0);
@@ -734,6 +869,13 @@ task automatic test_event_count();
   logic [31:0] count [2];
   longint crossing [2];
   test_case();
+
+  // fast_bcr on time at the start of the third orbit
+  late_bcr_cycle = play_t0 + 4 * ORBIT;
+  wait_cycle(late_bcr_cycle + 4);
+  late_bcr_cycle = -1;
+  expect_status(STATUS_PHASE | STATUS_READY, "after fast_bcr in crossing 0");
+
   for (int i = 0; i < 2; i++) begin
     wait_cycle(play_t0 + 2 * (COUNT_CARRY - 48 + 96 * i));
     crossing[i] = (core_cycle - play_t0) / 2;

@@ -13,10 +13,11 @@ module tc_top_tb;
   localparam logic [11:0] LANE_STATUS_ADDR = 12'h040;
   localparam logic [11:0] GAIN_ADDR = 12'h400;
   localparam logic [11:0] THRESHOLD_ADDR = 12'h600;
-  localparam logic [31:0] ID_VALUE = 32'h7C01_0100;
+  localparam logic [23:0] ID_DESIGN = 24'h7C0101;
   localparam logic [31:0] STATUS_PHASE = 32'h1;
   localparam logic [31:0] STATUS_BCR_ERROR = 32'h2;
   localparam logic [31:0] STATUS_READY = 32'h4;
+  localparam logic [31:0] STATUS_ORBIT_ERROR = 32'h8;
 
   // ports
   logic core_clk = 1'b0;
@@ -76,6 +77,22 @@ module tc_top_tb;
   int watchdog_us = 3000;
   int errors = 0;
 
+  // The layout revision (ID bits 7:0) has no default, because a bench that
+  // guessed it would pass a design of another release.
+  string revision_text = "";
+  logic [7:0] revision = 8'h00;
+  logic [31:0] id_value = 32'h0;
+  logic [31:0] orbit_bit = 32'h0;
+
+  function automatic bit hex_digits(string text);
+    if (text.len() < 1 || text.len() > 2)
+      return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 12.5;
@@ -89,6 +106,20 @@ module tc_top_tb;
       cases_folder = "tests/cases";
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
       watchdog_us = 3000;
+
+    if (!$value$plusargs("revision=%s", revision_text)) begin
+      fail("no layout revision given, the run needs +revision=HH (ID bits 7:0 of the design under test)");
+      finish_run();
+    end else if (!hex_digits(revision_text)) begin
+      fail($sformatf("+revision=%s is not a layout revision of one or two hex digits", revision_text));
+      finish_run();
+    end else begin
+      revision = 8'(revision_text.atohex());
+      id_value = {ID_DESIGN, revision};
+
+      // orbit_error is STATUS bit 3 from release 1.2 (revision 0x01) on
+      orbit_bit = revision >= 8'h01 ? STATUS_ORBIT_ERROR : 32'h0;
+    end
   end
 
   // clocks, asynchronous to each other. The core clock can be held low
@@ -135,7 +166,7 @@ module tc_top_tb;
 
   function automatic logic [31:0] reset_value(logic [11:0] addr);
     if (addr == ID_ADDR)
-      return ID_VALUE;
+      return id_value;
     if (addr >= GAIN_ADDR && addr < GAIN_ADDR + 12'd192)
       return 32'h100;
     return 32'h0;
@@ -161,7 +192,8 @@ module tc_top_tb;
     if (!$value$plusargs("case=%s", name))
       name = test_name;
     load_case(name);
-    $display("test %s on case %s, core_clk %0.3f ns, hclk %0.3f ns", test_name, name, core_period, hclk_period);
+    $display("test %s on case %s, layout revision 0x%02h, core_clk %0.3f ns, hclk %0.3f ns", test_name, name, revision,
+             core_period, hclk_period);
     case (test_name)
       "workload": test_workload();
       "case": test_case();
