@@ -226,11 +226,11 @@ each level lists every spare cell with its place.
 A metal-only change is made on the routed database of the release, as
 release 1.2 was:
 
-#. The change of RTL, testbench and model is a patch in ``eco/``, which the
-   build applies to a copy, so that ``rtl/`` and the flow stay at the
-   release and ``make`` rebuilds its databases exactly. The bench, coverage
-   and mutants run on the patched copy, and its synthesis is the reference
-   of the equivalence check.
+#. The change of RTL is a patch in ``eco/``, which the build applies to a
+   copy, so that ``rtl/`` and the flow stay at the release and ``make``
+   rebuilds its databases exactly. The bench, coverage and mutants run on
+   the patched copy, with the testbench set to the new layout revision,
+   and its synthesis is the reference of the equivalence check.
 #. The new logic is mapped by hand onto spares near the logic it joins.
    ``flow/eco/release_1_2.tcl`` lists every pin with the net it joins. A
    spare flop keeps its clock pin on the tree and takes the reset net of

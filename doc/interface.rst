@@ -406,7 +406,8 @@ Requests that meet
 ------------------
 
 The last column names the bench run (``+test=NAME``) that checks the
-outcome, where one does.
+outcome, where one does. Each run checks the outcome of the release that
+its layout revision names (see the testbench in :doc:`specification`).
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +445,11 @@ outcome, where one does.
        checked)
    * - write of 1 to a W1C bit in the cycle in which its event recurs
      - The bit stays set (the event wins).
-     - ``relock`` from release 1.2 (``orbit_error`` and ``bcr_error``
-       cleared together while ``fast_bcr`` sets them in turn, in each
-       cycle around the clear)
+     - ``relock`` (``orbit_error`` and ``bcr_error`` cleared together
+       while ``fast_bcr`` sets them in turn, in each cycle around the
+       clear). At layout revision 0x00, without ``orbit_error``, the run
+       cannot find the clear's cycle and checks only that the outcome
+       changes once, from no flag to ``bcr_error`` kept.
    * - write to CONTROL while events flow
      - The new offset reaches the aligners and the event numbering in the
        same crossing. Raising the offset by 1 repeats one event number, with
@@ -471,9 +474,9 @@ outcome, where one does.
      - The crossing counter restarts at 0. From release 1.2 it also sets
        ``orbit_error``. A ``fast_bcr`` in crossing 0 sets nothing.
      - ``relock`` (``orbit_error`` set, cleared alone, kept by
-       ``hresetn`` and cleared by a core reset) and ``event_count`` (no flag
-       after a ``fast_bcr`` in crossing 0 of the third orbit), both from
-       release 1.2
+       ``hresetn`` and cleared by a core reset, or bit 3 left at 0 before
+       release 1.2) and ``event_count`` (no flag after a ``fast_bcr`` in
+       crossing 0 of the third orbit)
    * - ``fast_bcr`` during a core reset, or before the core has left it
      - Ignored. The core leaves reset at the third ``core_clk`` edge after
        ``core_rst_n`` rises, and the first ``fast_bcr`` after that sets the

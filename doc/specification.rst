@@ -447,11 +447,13 @@ Release 1.2
 -----------
 
 Release 1.2 changes the top's function in metal only, on release 1.1's
-routed top and with its spare cells. The slice does not change. ``rtl/``,
-the testbench and the model stay at release 1.1, so that the build repeats
-release 1.1's layout, and the change is the patch ``eco/release_1_2.patch``,
-which the build applies to a copy for the patched top's simulation,
-synthesis and sign-off. Two registers of :doc:`interface` change:
+routed top and with its spare cells. The slice does not change. ``rtl/``
+stays at release 1.1, so that the build repeats release 1.1's layout, and
+the RTL change is the patch ``eco/release_1_2.patch``, which the build
+applies to a copy of ``rtl/`` for the patched top's simulation, synthesis
+and sign-off. The model and the testbench serve both releases, and the
+testbench is told the release by its layout revision (see Testbench). Two
+registers of :doc:`interface` change:
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +475,112 @@ same cycle, a write of 1 to bit 3 clears it and leaves ``bcr_error``, and a
 write of 1 to bit 1 clears ``bcr_error`` alone. A core reset clears it, and
 ``hresetn`` alone leaves it. The layout revision is 0x00 in releases 1.0 and
 1.1 and 0x01 from release 1.2, and bits 31:8 keep 0x7C0101.
+
+Testbench
+---------
+
+The testbench (``tb/tc_top_tb.sv`` with the files it includes) serves every
+release without a change of its code. Each run takes its settings as
+plusargs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Plusarg
+     - Default
+     - Setting
+   * - ``+test=NAME``
+     - ``workload``
+     - the test to run
+   * - ``+case=NAME``
+     - the test's name
+     - the case, a folder in the cases folder
+   * - ``+revision=HH``
+     - none
+     - the layout revision of the design under test (ID bits 7:0), one or
+       two hex digits
+   * - ``+period_ns=T``, ``+hclk_ns=T``, ``+hclk_phase_ns=T``
+     - 12.5, 25.09, 3.3
+     - ``core_clk`` and ``hclk`` periods and the ``hclk`` offset
+   * - ``+cases=DIR``, ``+watchdog_us=N``
+     - ``tests/cases``, 3000
+     - case folder and run time limit
+
+A run without a revision, or with one that is not one or two hex digits,
+prints an ERROR line that names the setting and ends with BENCH FAIL. Each
+design in ``designs/`` gives the revision in every run: 00 for ``tc_top``
+and ``tc_slice``, whose RTL is release 1.1's, and 01 for ``tc_top_eco``.
+Apart from the revision the three designs have the same twelve runs, and
+``make sim-bench`` runs them on ``rtl/`` at 00.
+
+Every run applies the same stimulus at every revision. Only the outcome that
+a check expects depends on the revision, and it follows :doc:`interface`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check (run)
+     - At 0x00
+     - From 0x01
+   * - ID, after each reset and in ``ahb`` (every run)
+     - 0x7C010100
+     - 0x7C0101 with the revision in bits 7:0
+   * - first ``fast_bcr`` after a core reset, and an on-time ``fast_bcr``
+       in crossing 0 of the third orbit (``event_count``)
+     - no flag set
+     - no flag set
+   * - ``fast_bcr`` in the second cycle of a crossing (``relock``,
+       ``skew``)
+     - ``bcr_error`` set
+     - ``bcr_error`` set, bit 3 stays 0
+   * - ``fast_bcr`` in the first cycle of a crossing with the counter away
+       from 0, twice (``relock``)
+     - bit 3 stays 0
+     - ``orbit_error`` set
+   * - write of ones to every bit but 1 and 3 (``relock``)
+     - ``bcr_error`` kept
+     - both kept
+   * - write of 1 to bit 3 (``relock``)
+     - bit 3 stays 0, ``bcr_error`` kept
+     - ``orbit_error`` cleared, ``bcr_error`` kept
+   * - ``hresetn`` alone with both flags set, then a write of 1 to bit 1
+       (``relock``)
+     - ``bcr_error`` kept, then cleared
+     - both kept, then ``bcr_error`` cleared alone
+   * - one write clearing both flags while ``fast_bcr`` sets ``bcr_error``
+       and then ``orbit_error``, in 12 attempts a cycle apart (``relock``)
+     - no flag, then ``bcr_error`` in every later attempt
+     - no flag, then ``orbit_error`` alone in exactly one attempt, then
+       both in every later attempt
+   * - core reset after the clear attempts (``relock``)
+     - ``bcr_error`` cleared
+     - both flags cleared
+
+The testbench checks that each first-cycle ``fast_bcr`` of this stimulus
+finds the crossing counter away from 0, and fails otherwise. Note that at
+0x00 the clear attempts show only where the clear lands against the
+``bcr_error`` set, not whether the set wins in the cycle in which they
+meet, because the cycle in which a write lands is not specified. From 0x01
+the attempt with ``orbit_error`` alone marks that cycle, and the test then
+holds both flags to their rule.
+
+Only the RTL's own revision passes: configured above its function a design
+fails on ID, and configured below it fails on ID and on STATUS bit 3.
+``make check`` runs the ``relock`` test, the shortest that reaches both
+checks, on three bad inputs in the simulator (``make check-revision-bad``).
+Each must end with BENCH FAIL and an ERROR line that holds the text below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - ERROR line holds
+   * - ``rtl/`` at revision 01
+     - ``ID reads 0x7c010100``
+   * - the patched copy of ``rtl/`` at revision 00
+     - ``(differs in bit 3 orbit_error)``, after ID has failed
+   * - ``rtl/`` with no revision
+     - ``no layout revision given``
