@@ -228,9 +228,12 @@ release 1.2 was:
 
 #. The change of RTL is a patch in ``eco/``, which the build applies to a
    copy, so that ``rtl/`` and the flow stay at the release and ``make``
-   rebuilds its databases exactly. The bench, coverage and mutants run on
-   the patched copy, with the testbench set to the new layout revision,
-   and its synthesis is the reference of the equivalence check.
+   rebuilds its databases exactly. A change of function sets its layout
+   revision (ID bits 7:0) in the patched design's bench settings in
+   ``designs/`` instead of patching the testbench, which checks the
+   function of the revision that it is given. The bench, coverage and
+   mutants run on the patched copy, and its synthesis is the reference of
+   the equivalence check.
 #. The new logic is mapped by hand onto spares near the logic it joins.
    ``flow/eco/release_1_2.tcl`` lists every pin with the net it joins. A
    spare flop keeps its clock pin on the tree and takes the reset net of
@@ -253,6 +256,9 @@ release 1.2 was:
    met5 and via4 unchanged. ``make eco-masks`` compares every layer of the
    two GDS files, and only mcon, met1 to met4 and via to via3 may differ.
    The project's own scripts and the hand-off then run on the patched top.
+#. Once the change is released, the MD5 sum of the patched top's DEF is
+   kept beside the base's (``runs/release_1_2.md5``), and every later
+   ``make signoff`` checks that the patch stage repeats it.
 
 Release 1.2 used 15 spare cells of three groups of the top region
 (``spare_region_g00``, ``g01`` and ``g03``) and left 735 in the top and all
