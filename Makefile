@@ -195,8 +195,8 @@ four-state: $(SIM)/files.f
 
 # The bench must fail on release 1.1's RTL taken as revision 0x01 (on ID), on
 # the patched RTL taken as 0x00 (on STATUS bit 3, after its ID has failed
-# too) and on a run with no revision. The relock run is the shortest that
-# reaches orbit_error.
+# too) and on a run with no revision or a malformed one. The relock run is
+# the shortest that reaches orbit_error.
 REVISION_BAD := $(SIM)/revision_bad
 REVISION_BAD_RUN := +test=relock +case=lock +period_ns=12.5
 .PHONY: check-revision-bad
@@ -206,6 +206,7 @@ check-revision-bad: $(SIM)/files.f eco-source
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=01,$(REVISION_BAD)/release_1_1_at_01.log,ID reads 0x7c010100)
 	$(call simulate_failing,$(REVISION_BAD)/eco_files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=00,$(REVISION_BAD)/release_1_2_at_00.log,(differs in bit 3 orbit_error))
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN),$(REVISION_BAD)/no_revision.log,no layout revision given)
+	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=1x,$(REVISION_BAD)/malformed_revision.log,is not a layout revision)
 
 # slice clock tree, routing and final database, outside CI
 .PHONY: cts-slice route-slice final-slice

@@ -569,7 +569,7 @@ holds both flags to their rule.
 Only the RTL's own revision passes: configured above its function a design
 fails on ID, and configured below it fails on ID and on STATUS bit 3.
 ``make check`` runs the ``relock`` test, the shortest that reaches both
-checks, on three bad inputs in the simulator (``make check-revision-bad``).
+checks, on four bad inputs in the simulator (``make check-revision-bad``).
 Each must end with BENCH FAIL and an ERROR line that holds the text below:
 
 .. list-table::
@@ -584,3 +584,5 @@ Each must end with BENCH FAIL and an ERROR line that holds the text below:
      - ``(differs in bit 3 orbit_error)``, after ID has failed
    * - ``rtl/`` with no revision
      - ``no layout revision given``
+   * - ``rtl/`` at revision ``1x``
+     - ``is not a layout revision``
