@@ -344,3 +344,63 @@ patch stage's working runs and eco-3 is the closing run of release 1.2.
      - Not needed: the fresh synthesis of the patched copy proved equal in
        ``equiv``, so the reference is that synthesis alone.
      - ``equiv`` of the patched top (eco-1, eco-2, eco-3)
+
+One testbench for every release (release 1.2.1)
+------------------------------------------------
+
+Before the testbench is locked for the power and area work of release 2.0,
+it takes the layout revision from its run settings and checks the function
+of that revision, so that release 1.1's RTL and the patched RTL of release
+1.2 run under the same code. The plan for this change was reviewed against
+the testbench, the patch, the design settings and ``make signoff`` of
+release 1.2, by reading only. Rows DR-35 to DR-37 of the same review
+concern release 2.0's power recovery and are not part of this change. Run
+eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
+``v1.2.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - high
+     - Once the new testbench is locked, release 1.2 rebuilt from its own
+       commit fails sign-off's lock check, because ``tb/`` at 864cd8f (and
+       at the tags of releases 1.0 to 1.2) expects ID 0x7C010100 and has
+       no revision setting. Once release 2.0 changes ``rtl/``, the patch
+       stage left in ``make signoff`` fails as well (the patch no longer
+       applies and the base's sums differ).
+     - The commit that brings the testbench change is proved by a clean
+       ``make signoff`` that repeats release 1.2's layout: the base equal to
+       release 1.1's sums and the patched top's DEF equal to the sum of
+       release 1.2's closing build (``runs/release_1_2.md5``, from the
+       clean build of 864cd8f), which ``make signoff`` now checks after the
+       patch stage. That commit is tagged ``v1.2.1`` and release 1.2 is
+       rebuilt from it. Release 2.0 takes the patch stage, its guard and its
+       configuration out of ``make signoff``.
+     - clean ``make signoff`` of ``v1.2.1`` (eco-4, slice-10); ``make
+       eco-release-bad``, which sees the comparison fail on a DEF with one
+       coordinate changed (eco-4). ``signoff lock`` with the testbench in
+       the lock is not run yet.
+   * - DR-38
+     - medium
+     - The revision comes from ``designs/``, which is not locked. A
+       testbench that at 0x00 only read bit 3 after a write, as an existing
+       check already does, would let a design configured at 0x00 skip every
+       ``orbit_error`` check.
+     - At every revision the testbench applies the same stimulus, with a
+       first-cycle ``fast_bcr`` that finds the counter away from 0 among
+       it, and checks both outcomes: bit 3 stays 0 at 0x00 and sets from
+       0x01 on, and ID must carry the configured revision. Only the RTL's
+       own revision passes, and a run without a revision fails.
+     - ``make check-revision-bad`` in ``make check``: release 1.1's RTL at
+       0x01 fails on ID, the patched RTL at 0x00 fails on STATUS bit 3, a
+       run without a revision or with a malformed one fails on the
+       setting. The bench passes at
+       0x00 on release 1.1's RTL and at 0x01 on the patched copy (eco-4,
+       slice-10).

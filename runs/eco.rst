@@ -412,6 +412,43 @@ every tap where the flow placed it, and ``make model-check`` passed with
 the slow corner's ``in_lane`` hold 49.6 ps optimistic against the 50 ps
 bound (49.9 ps in release 1.1), on the same flat figure (4.058 ns).
 
+eco-4, release 1.2.1
+--------------------
+
+Release 1.2.1 keeps release 1.2's layout and changes the testbench, which
+now takes the layout revision from each design's bench settings (00 for
+``tc_top`` and ``tc_slice``, 01 for ``tc_top_eco``) and checks the function
+of that revision with the same stimulus at both. The patch keeps its RTL
+hunks byte for byte and drops its bench hunks, and the patched RTL of
+``make eco-source`` equals eco-3's copy file for file. ``make signoff`` now
+also holds the patched top's DEF to ``runs/release_1_2.md5``, the sum of
+eco-3's DEF.
+
+``make signoff`` in a clean clone of commit 34f7307, with an empty
+``build/``, at 8 threads, took 32 min and ended ``signoff: every level and
+script passed`` (``excerpts/release_1_2_1.txt``). The base matched release
+1.1's sums, the patched DEF matched release 1.2's, and both comparisons
+failed as they must on a DEF with one coordinate changed::
+
+    build/tc_top_eco/9_final.def: OK
+    build/eco/release_bad/build/tc_top_eco/9_final.def: FAILED
+
+``tc_slice`` gave SIGNOFF PASS with 28 checks (slice-10) and
+``tc_top_eco`` SIGNOFF PASS with 32, every bench run at its revision among
+them. Each of the 81 figures of the slice's report and the 95 of the top's
+equals eco-3's and slice-9's, apart from the bench's simulation time
+(slice 5.8 to 14.0 s, because its orbit run is now ``event_count`` as at
+the top; top 12.5 to 8.8 s). The patched top's DEF, final netlist and GDS,
+the slice's GDS and the patched RTL's synthesis have the same MD5 sums as
+in eco-3, and the mask report, the flush, flat timing, clock and layout
+target reports are the same line for line.
+
+The bad-input runs of ``make check-revision-bad`` fail where they must:
+release 1.1's RTL at 01 on ID (``ID reads 0x7c010100, expected
+0x7c010101``), the patched RTL at 00 on STATUS bit 3 (``expected
+0x00000007 (differs in bit 3 orbit_error)``, after its ID has failed too),
+and a run without a revision on the missing setting.
+
 Release 1.1 against 1.2
 -----------------------
 

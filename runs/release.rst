@@ -1,3 +1,77 @@
+Release 1.2.1
+=============
+
+The release is tagged ``v1.2.1`` on commit 34f7307, which its closing run
+built. Later commits change documents, run records and one more bad-input
+run of ``make check`` only. It is release 1.2's layout with a testbench
+that serves every release: the testbench takes the layout revision (ID
+bits 7:0) from each design's bench settings, applies the same stimulus at
+every revision and checks the function of that revision, so only the RTL
+of its own revision passes. ``eco/release_1_2.patch`` keeps the RTL change
+alone, and ``make signoff`` holds the patched top's DEF to release 1.2's
+sum (``release_1_2.md5``). Release 1.2 is rebuilt from this tag, because an
+older commit's ``tb/`` does not pass the testbench that the lock holds.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 34f7307 with an empty
+       ``build/``, at 8 threads (slice-10, eco-4)
+     - 32 min
+     - base at release 1.1's sums, patched DEF at release 1.2's sum (both
+       comparisons seen failing on an edited DEF), SIGNOFF PASS for
+       ``tc_slice`` (28 checks) and ``tc_top_eco`` (32 checks); mask
+       comparison, scan flush, flat timing, clock targets and layout
+       targets pass. ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
+     - 7 min
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff run signoff/tc_top_eco.toml --release`` in the same clone
+     - 23 min
+     - SIGNOFF PASS, 32 checks
+   * - ``make handoff``, ``make handoff-clock-check``, ``make
+       model-check``, ``make model-check-bad`` in the same clone
+     - 1 min
+     - all pass; 42 views, each with eco-3's MD5 sum apart from the
+       six SPEF files, whose ``*DATE`` line alone differs
+   * - ``.ci/run`` in a clean clone of 34f7307 with an empty ``HOME``
+     - 15.8 min
+     - exit 0, ``flow: 14 passed, 0 failed``; the bench on release 1.1's
+       RTL at revision 00 and on the patched copy at 01, coverage and
+       mutants on both, and the three bad-revision runs failing as they
+       must. The signoff command's parallel jobs were set to 6 instead of
+       12 because the ``make signoff`` above ran beside it.
+
+Release 1.2 against 1.2.1
+-------------------------
+
+Every figure of the two sign-off reports equals release 1.2's closing run
+(eco-3, slice-9) apart from the bench's simulation time, and the patched
+top's DEF, netlist and GDS, the slice's GDS and the reports of the own
+scripts are the same files (``eco.rst``, eco-4). The testbench at 34f7307:
+12 runs a design, coverage 100% of lines and branches at both levels and
+on the patched copy, mutants 30 of 30 and 20 of 20 at the top on both
+RTLs, 30 of 30 and 19 of 20 in the slice (the read strobe of
+``tb/mutants.rst``), from the ``.ci/run`` of 34f7307.
+
+Not run
+-------
+
+- ``signoff lock`` with the testbench in the lock, which holds only the
+  limits files so far.
+- A bad input for the testbench's own stimulus check (a first-cycle
+  ``fast_bcr`` that finds crossing 0) and for the clear sweep's check on
+  the other STATUS bits. Neither has been seen failing.
+- As for release 1.2: no simulation of the patched netlist with
+  back-annotated delays, and no SRAM timing beyond its typical view.
+
 Release 1.2
 ===========
 

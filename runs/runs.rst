@@ -255,12 +255,23 @@ router's own count.
      - not reported
      - 0
      - as eco-2, 0 cells added or moved
+   * - eco-4, slice-10
+     - ``make signoff`` from a clean checkout of release 1.2.1 (testbench
+       for every release), SIGNOFF PASS for ``tc_slice`` and
+       ``tc_top_eco``, patched DEF at release 1.2's sum
+     - +0.460
+     - 0
+     - +0.099
+     - not reported
+     - 0
+     - as eco-3, same DEF and GDS
 
-Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9), ``top.rst`` (top-study, top-1 to
-top-18), ``eco.rst`` (eco-1 to eco-3, release 1.2's metal-only change), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
+Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
+top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
 and target script excerpts of the closing run of release 1.2 (slice-9,
-eco-3) and the patch stage's reports are in ``excerpts/``, with the target
+eco-3) and the patch stage's reports are in ``excerpts/``, the lines of
+release 1.2.1's closing run (eco-4) in ``excerpts/release_1_2_1.txt``, with the target
 script lines of release 1.1's closing run in
 ``excerpts/targets_release_1_1.txt``, its spare reports in
 ``excerpts/spares_tc_slice.txt`` and ``excerpts/spares_tc_top.txt``, and
