@@ -14,6 +14,7 @@ module tc_core_registers
   input  logic                      phase_set,
   input  logic                      bx_phase,
   input  logic                      bcr_error,
+  input  logic                      orbit_error,
   input  logic                      buffer_ready,
   input  logic                      frame_written,
   output logic [1:0]                offset,
@@ -25,7 +26,7 @@ module tc_core_registers
   input  logic [CFG_RDATA_BITS-1:0] cfg_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h7C01_0100;
+  localparam logic [31:0] ID_VALUE = 32'h7C01_0102;
   localparam logic [CFG_ADDR_BITS-1:0] OFFSET_ADDRESS = 8'h84;
 
   typedef enum logic [2:0] {
@@ -46,12 +47,14 @@ module tc_core_registers
   logic [CFG_WDATA_BITS-1:0] lane_wdata;
   logic                      control_write;
   logic                      clear_bcr_error;
+  logic                      clear_orbit_error;
   logic                      offset_pending;
   logic                      offset_send;
   logic                      cfg_load;
   logic                      control_clk;
   logic                      cfg_clk;
   logic                      bcr_error_flag;
+  logic                      orbit_error_flag;
   logic [31:0]               event_count;
   read_source_t              read_source;
   read_source_t              next_source;
@@ -70,6 +73,7 @@ module tc_core_registers
 
   assign control_write = access_start && access_write && is_control;
   assign clear_bcr_error = access_start && access_write && is_status && access_wdata[1];
+  assign clear_orbit_error = access_start && access_write && is_status && access_wdata[3];
 
   // the offset goes to the slices in the first cycle of a crossing, after
   // fast control has taken it at the end of the previous crossing, so that
@@ -110,6 +114,16 @@ module tc_core_registers
       bcr_error_flag <= 1'b1;
     end else if (clear_bcr_error) begin
       bcr_error_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      orbit_error_flag <= 1'b0;
+    end else if (orbit_error) begin
+      orbit_error_flag <= 1'b1;
+    end else if (clear_orbit_error) begin
+      orbit_error_flag <= 1'b0;
     end
   end
 
@@ -181,7 +195,7 @@ module tc_core_registers
   always_comb begin
     case (read_source)
       READ_CONTROL: access_rdata = {30'd0, offset};
-      READ_STATUS: access_rdata = {29'd0, buffer_ready, bcr_error_flag, phase_set};
+      READ_STATUS: access_rdata = {28'd0, orbit_error_flag, buffer_ready, bcr_error_flag, phase_set};
       READ_COUNT: access_rdata = event_count;
       READ_SLICE: access_rdata = cfg_rdata;
       default: access_rdata = ID_VALUE;

@@ -10,6 +10,7 @@ module tc_fast_control
   output logic        bcr,
   output logic        phase_set,
   output logic        bcr_error,
+  output logic        orbit_error,
   output logic        event_valid,
   output logic [11:0] event_number
 );
@@ -52,6 +53,9 @@ module tc_fast_control
   // fast_bcr_q is high with bx_phase for a fast_bcr in the first cycle of a
   // crossing, and without it for one in the second cycle
   assign bcr_error = fast_bcr_q && !bx_phase;
+
+  // a fast_bcr in the first cycle that does not find crossing 0
+  assign orbit_error = fast_bcr_q && bx_phase && crossing != 12'd0;
 
   // crossing counter
   assign next_crossing = fast_bcr_q ? 12'd1 : crossing == LAST_CROSSING ? 12'd0 : crossing + 12'd1;

@@ -39,6 +39,7 @@ module tc_top
   logic                          bcr;
   logic                          phase_set;
   logic                          bcr_error;
+  logic                          orbit_error;
   logic                          event_valid;
   logic [11:0]                   event_number;
   logic [1:0]                    offset;
@@ -98,6 +99,7 @@ module tc_top
     .bcr          (bcr),
     .phase_set    (phase_set),
     .bcr_error    (bcr_error),
+    .orbit_error  (orbit_error),
     .event_valid  (event_valid),
     .event_number (event_number)
   );
@@ -309,6 +311,7 @@ module tc_top
     .phase_set      (phase_set),
     .bx_phase       (bx_phase),
     .bcr_error      (bcr_error),
+    .orbit_error    (orbit_error),
     .buffer_ready   (buffer_ready),
     .frame_written  (frame_written),
     .offset         (offset),
