@@ -35,18 +35,18 @@
     "instance": "dut.u_slice0",
     "seconds": 9,
     "plusargs": [
-      "+test=workload +revision=00",
-      "+test=case +case=slips_a +revision=00",
-      "+test=case +case=slips_b +revision=00",
-      "+test=test_mode +case=slips_c +revision=00",
-      "+test=skew +case=skew +revision=00",
-      "+test=case +case=fold +revision=00",
-      "+test=case +case=maximum +revision=00",
-      "+test=relock +case=lock +revision=00",
-      "+test=event_count +case=orbit +revision=00",
-      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=00",
-      "+test=reset_ahb +case=slips_b +revision=00",
-      "+test=ahb +case=workload +revision=00"
+      "+test=workload +revision=02",
+      "+test=case +case=slips_a +revision=02",
+      "+test=case +case=slips_b +revision=02",
+      "+test=test_mode +case=slips_c +revision=02",
+      "+test=skew +case=skew +revision=02",
+      "+test=case +case=fold +revision=02",
+      "+test=case +case=maximum +revision=02",
+      "+test=relock +case=lock +revision=02",
+      "+test=event_count +case=orbit +revision=02",
+      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=02",
+      "+test=reset_ahb +case=slips_b +revision=02",
+      "+test=ahb +case=workload +revision=02"
     ]
   },
   "spec": "doc/specification.rst",
