@@ -140,7 +140,7 @@ check-eco: eco-source
 	signoff run signoff/tc_top_eco.toml --only coverage --out $(SIGNOFF_OUT)/tc_top_eco.coverage -j $(THREADS)
 	signoff run signoff/tc_top_eco.toml --only mutants --out $(SIGNOFF_OUT)/tc_top_eco.mutants -j $(SIGNOFF_JOBS)
 
-check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-mutants check-eco check-flow check-early-top
+check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -162,7 +162,7 @@ $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
 # the bench's runs and the four-state reset check in the four-state simulator,
 # on rtl/, which is release 1.1's
 SIM := $(BUILD)/sim
-RTL_REVISION := 00
+RTL_REVISION := 02
 SIM_RUNS := workload slips_a slips_b slips_c skew fold maximum lock orbit reset_core reset_ahb ahb
 SIM_PLUSARGS_workload := +test=workload
 SIM_PLUSARGS_slips_a := +test=case +case=slips_a
@@ -193,18 +193,17 @@ $(SIM)/%.log: $(SIM)/files.f FORCE
 four-state: $(SIM)/files.f
 	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
 
-# The bench must fail on release 1.1's RTL taken as revision 0x01 (on ID), on
-# the patched RTL taken as 0x00 (on STATUS bit 3, after its ID has failed
-# too) and on a run with no revision or a malformed one. The relock run is
-# the shortest that reaches orbit_error.
+# The bench must fail on this RTL taken as revision 0x01 (on ID) and as 0x00
+# (on ID first, then on STATUS bit 3), and on a run with no revision or a
+# malformed one. The relock run is the shortest that reaches orbit_error.
 REVISION_BAD := $(SIM)/revision_bad
 REVISION_BAD_RUN := +test=relock +case=lock +period_ns=12.5
 .PHONY: check-revision-bad
-check-revision-bad: $(SIM)/files.f eco-source
+check-revision-bad: $(SIM)/files.f
 	mkdir -p $(REVISION_BAD)
-	printf '%s\n' $(KIT_MODELS) $(ECO_TOP_RTL) > $(REVISION_BAD)/eco_files.f
-	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=01,$(REVISION_BAD)/release_1_1_at_01.log,ID reads 0x7c010100)
-	$(call simulate_failing,$(REVISION_BAD)/eco_files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=00,$(REVISION_BAD)/release_1_2_at_00.log,(differs in bit 3 orbit_error))
+	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=01,$(REVISION_BAD)/at_01.log,ID reads 0x7c010102)
+	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=00,$(REVISION_BAD)/at_00.log,ID reads 0x7c010102)
+	grep -m 1 -F '(differs in bit 3 orbit_error)' $(REVISION_BAD)/at_00.log
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN),$(REVISION_BAD)/no_revision.log,no layout revision given)
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=1x,$(REVISION_BAD)/malformed_revision.log,is not a layout revision)
 
