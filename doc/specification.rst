@@ -395,10 +395,11 @@ their write strobe.
 Scan chain lengths follow the layout. In the stitched top of releases 1.0
 and 1.1, chains 0 to 7 hold 2,413 or 2,414 flops (849 or 850 of the top's,
 the rest in one of the slice's two chains of 1,564), 2,414 on chains 3 and
-5, and chain 8 holds the 71 ``hclk`` flops. From release 1.2 the
+5, and chain 8 holds the 71 ``hclk`` flops. In release 1.2 the
 ``orbit_error`` flop stands on chain 6 between ``phase_set`` and ``bcr``, so
 chain 6 holds 2,414 flops (850 of the top's) and chains 3, 5 and 6 are the
-longest.
+longest. Release 2.0 stitches its chains anew from its own placement, with
+the ``orbit_error`` flop among the top's core flops.
 
 Size and outline
 ----------------
@@ -447,13 +448,12 @@ Release 1.2
 -----------
 
 Release 1.2 changes the top's function in metal only, on release 1.1's
-routed top and with its spare cells. The slice does not change. ``rtl/``
-stays at release 1.1, so that the build repeats release 1.1's layout, and
-the RTL change is the patch ``eco/release_1_2.patch``, which the build
-applies to a copy of ``rtl/`` for the patched top's simulation, synthesis
-and sign-off. The model and the testbench serve both releases, and the
-testbench is told the release by its layout revision (see Testbench). Two
-registers of :doc:`interface` change:
+routed top and with its spare cells. The slice does not change. At the tag
+``v1.2.1``, ``rtl/`` is release 1.1's and the RTL change is the patch
+``eco/release_1_2.patch``, which the build applies to a copy of ``rtl/`` for
+the patched top's simulation, synthesis and sign-off. The model and the
+testbench serve every release, and the testbench is told the release by its
+layout revision (see Testbench). Two registers of :doc:`interface` change:
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +473,44 @@ registers of :doc:`interface` change:
 after the one in which ``fast_bcr`` is high. A set wins over a clear in the
 same cycle, a write of 1 to bit 3 clears it and leaves ``bcr_error``, and a
 write of 1 to bit 1 clears ``bcr_error`` alone. A core reset clears it, and
-``hresetn`` alone leaves it. The layout revision is 0x00 in releases 1.0 and
-1.1 and 0x01 from release 1.2, and bits 31:8 keep 0x7C0101.
+``hresetn`` alone leaves it.
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer release of both levels with release 1.2's
+function. ``rtl/`` holds release 1.1's RTL with release 1.2's change folded
+in, and nothing else in the function changes. Every layer is built anew
+from it. The layout keeps release 1.1's spare cells, clocks each group's
+spare flops through the group's own clock gate, and takes back the clock
+and repair power that the spares cost in release 1.1. The outline, the
+clock taps, the supply feed points and every limit stay as in release 1.1.
+The layout is described in :doc:`floorplan`.
+
+The layout revision in ID bits 7:0 tells the releases apart, and bits 31:8
+keep 0x7C0101:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Release
+     - Layout revision
+     - ID
+   * - 1.0 and 1.1
+     - 0x00
+     - 0x7C010100
+   * - 1.2
+     - 0x01
+     - 0x7C010101
+   * - 2.0
+     - 0x02
+     - 0x7C010102
+
+Releases 1.1 and 1.2 are rebuilt from the tag ``v1.2.1``, whose testbench
+is the locked one. There ``make signoff`` rebuilds release 1.1's layout and
+patches it into release 1.2's, and ``make signoff-1.1`` signs off release
+1.1's own top.
 
 Testbench
 ---------
@@ -509,10 +545,24 @@ plusargs:
 
 A run without a revision, or with one that is not one or two hex digits,
 prints an ERROR line that names the setting and ends with BENCH FAIL. Each
-design in ``designs/`` gives the revision in every run: 00 for ``tc_top``
-and ``tc_slice``, whose RTL is release 1.1's, and 01 for ``tc_top_eco``.
-Apart from the revision the three designs have the same twelve runs, and
-``make sim-bench`` runs them on ``rtl/`` at 00.
+design in ``designs/`` gives the revision in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Design
+     - RTL
+     - Revision
+   * - ``tc_top``
+     - ``rtl/``, release 2.0
+     - 02
+   * - ``tc_slice``
+     - ``rtl/``, release 2.0
+     - 02
+
+Both have the same twelve runs, and ``make sim-bench`` runs them on
+``rtl/`` at 02.
 
 Every run applies the same stimulus at every revision. Only the outcome that
 a check expects depends on the revision, and it follows :doc:`interface`:
@@ -566,11 +616,12 @@ meet, because the cycle in which a write lands is not specified. From 0x01
 the attempt with ``orbit_error`` alone marks that cycle, and the test then
 holds both flags to their rule.
 
-Only the RTL's own revision passes: configured above its function a design
-fails on ID, and configured below it fails on ID and on STATUS bit 3.
-``make check`` runs the ``relock`` test, the shortest that reaches both
-checks, on four bad inputs in the simulator (``make check-revision-bad``).
-Each must end with BENCH FAIL and an ERROR line that holds the text below:
+Only the RTL's own revision passes. At any other revision a design fails on
+ID, and at a revision without ``orbit_error`` (0x00) it also fails on STATUS
+bit 3. ``make check`` runs the ``relock`` test, the shortest that reaches
+both checks, on four bad inputs in the simulator
+(``make check-revision-bad``). Each must end with BENCH FAIL and an ERROR
+line that holds the text below:
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +630,10 @@ Each must end with BENCH FAIL and an ERROR line that holds the text below:
    * - Run
      - ERROR line holds
    * - ``rtl/`` at revision 01
-     - ``ID reads 0x7c010100``
-   * - the patched copy of ``rtl/`` at revision 00
-     - ``(differs in bit 3 orbit_error)``, after ID has failed
+     - ``ID reads 0x7c010102``
+   * - ``rtl/`` at revision 00
+     - ``ID reads 0x7c010102``, and a later one
+       ``(differs in bit 3 orbit_error)``
    * - ``rtl/`` with no revision
      - ``no layout revision given``
    * - ``rtl/`` at revision ``1x``
