@@ -252,7 +252,7 @@ unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x7C010101
+     - 0x7C010102
      - identification, below
    * - 0x004
      - CONTROL
@@ -286,8 +286,8 @@ unmapped.
      - cell ``a`` (0 to 47), [8:0] threshold
 
 ID is constant. Its low byte is the layout revision, by which software can
-tell a chip of release 1.2, which has ``orbit_error``, from one of release
-1.0 or 1.1, which reads ID as 0x7C010100.
+tell a chip of release 1.2 or later, which has ``orbit_error``, from one of
+release 1.0 or 1.1, which reads ID as 0x7C010100.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,8 @@ tell a chip of release 1.2, which has ``orbit_error``, from one of release
      - 0x7C0101 in every release
    * - 7:0
      - layout revision
-     - 0x00 in releases 1.0 and 1.1, 0x01 from release 1.2
+     - 0x00 in releases 1.0 and 1.1, 0x01 in release 1.2, 0x02 from
+       release 2.0
 
 STATUS holds four flags:
 
