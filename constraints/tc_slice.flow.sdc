@@ -7,3 +7,5 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 source [file join [file dirname [info script]] tc_slice.ports.sdc]
 source [file join [file dirname [info script]] tc_slice.drivers.sdc]
+
+source [file join [file dirname [info script]] tc_slice.spares.sdc]

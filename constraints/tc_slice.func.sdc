@@ -8,3 +8,5 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] tc_slice.ports.sdc]
 source [file join [file dirname [info script]] tc_slice.drivers.sdc]
+
+source [file join [file dirname [info script]] tc_slice.spares.sdc]

@@ -7,3 +7,5 @@ set_case_analysis 0 [get_ports test_mode]
 # the timing views leave drivers to the top, because a driving cell of the
 # slow library would be counted into every arc of every corner's view.
 source [file join [file dirname [info script]] tc_slice.ports.sdc]
+
+source [file join [file dirname [info script]] tc_slice.spares.sdc]

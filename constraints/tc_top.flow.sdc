@@ -18,3 +18,5 @@ set_max_transition 0.18 -clock_path [all_clocks]
 
 source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]
+
+source [file join [file dirname [info script]] tc_top.spares.sdc]

@@ -13,3 +13,5 @@ set_max_transition 1.5 [current_design]
 
 source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]
+
+source [file join [file dirname [info script]] tc_top.spares.sdc]

@@ -10,3 +10,5 @@ set_max_transition 1.5 [current_design]
 # cell of the slow library would be counted into every arc of every corner's
 # model.
 source [file join [file dirname [info script]] tc_top.ports.sdc]
+
+source [file join [file dirname [info script]] tc_top.spares.sdc]

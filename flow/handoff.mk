@@ -52,7 +52,7 @@ $(HANDOFF_SLICE)/sdc/%: constraints/%
 
 # top
 HANDOFF_TOP := $(HANDOFF)/tc_top
-HANDOFF_CLOCK_FILES := clock_run.tcl libraries.tcl clock.tcl clock_balance.tcl extraction.tcl 5_place.def \
+HANDOFF_CLOCK_FILES := clock_run.tcl libraries.tcl clock.tcl clock_balance.tcl extraction.tcl spares.tcl clock_leaves.tcl 5_place.def \
   $(notdir $(SRAM_LEF) $(SRAM_LIB)) clock_taps.txt
 HANDOFF_TOP_FILES := $(HANDOFF_TOP)/gds/tc_top.gds $(HANDOFF_TOP)/lef/tc_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/lib/tc_top_$(corner).lib) \
@@ -92,6 +92,12 @@ $(HANDOFF_TOP)/clock/%.tcl: flow/top/%.tcl
 	$(copy_view)
 
 $(HANDOFF_TOP)/clock/extraction.tcl: flow/common/extraction.tcl
+	$(copy_view)
+
+$(HANDOFF_TOP)/clock/spares.tcl: flow/common/spares.tcl
+	$(copy_view)
+
+$(HANDOFF_TOP)/clock/clock_leaves.tcl: flow/common/clock_leaves.tcl
 	$(copy_view)
 
 $(HANDOFF_TOP)/clock/clock_run.tcl: flow/handoff/clock_run.tcl

@@ -17,14 +17,12 @@ read_sdc $handoff/tc_top/sdc/tc_top.flow.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# a DEF keeps no dont_touch, so the spare logic cells get theirs again
-set spare_logic {}
+# a DEF keeps no dont_touch, so the spare cells get theirs again
+set spare_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
-    lappend spare_logic [$inst getName]
-  }
+  if {[string match spare_* [$inst getName]]} { lappend spare_cells [$inst getName] }
 }
-if {[llength $spare_logic]} { set_dont_touch [get_cells $spare_logic] }
+if {[llength $spare_cells]} { set_dont_touch [get_cells $spare_cells] }
 
 # a DEF keeps no supply rules, which the tree's new cells need
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1|VDD)$} -power

@@ -36,6 +36,9 @@ for {set row 0} {$row < $spare_grid} {incr row} {
 }
 global_connect
 
+# the constraints name the spare gates, which exist only from here
+read_sdc $::env(SLICE_SDC)
+
 # port buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -44,6 +47,7 @@ repair_design
 # conb_1 next to some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+fix_spare_groups
 write_db $results/5_place.odb
 write_def $results/5_place.def
 write_verilog $results/5_place.v

@@ -63,7 +63,7 @@ proc buffer_route {prefix master route segment input} {
 proc clock_nets_below {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [string match spare_* [[$iterm getInst] getName]]} continue
     set gated [[$iterm getInst] findITerm GCLK]
     if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
       lappend nets {*}[clock_nets_below [$gated getNet]]
@@ -71,6 +71,13 @@ proc clock_nets_below {net} {
   }
   return $nets
 }
+
+# the spare gates are sinks of the top's own tree, with nothing built
+# behind them and no move. The hand-off's clock view keeps the common
+# scripts beside this file.
+set common_dir [expr {[file exists $flow_dir/spares.tcl] ? $flow_dir : [file join $flow_dir .. common]}]
+source $common_dir/spares.tcl
+release_spare_gates
 
 # slices, their taps and the H's centre
 set slices {}
@@ -153,6 +160,7 @@ odb::dbNet_destroy $top_net
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set x_sum 0.0
   set y_sum 0.0
   set count 0
@@ -181,6 +189,7 @@ set_dont_touch $hand_built
 # so that the tree above the gates is balanced to the insertion behind them.
 set tree_options [list -root_buf $clock_buffer -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_buffer $clock_buffer -sink_clustering_size 40 -max_skew 0.2]
+set gated_core_nets [lrange [clock_nets_below $branch_net] 1 end]
 foreach root [list $branch_net [[$block findBTerm hclk] getNet]] {
   set nets [clock_nets_below $root]
   if {[llength $nets] > 1} {
@@ -189,6 +198,25 @@ foreach root [list $branch_net [[$block findBTerm hclk] getNet]] {
   clock_tree_synthesis -clk_nets [$root getName] {*}$tree_options
 }
 set_propagated_clock [all_clocks]
+
+# Leaves are built at the cluster buffer's size, then each is sized down
+# to its load. The slew limit of 0.18 ns on the slow corner's estimates has
+# read under 0.12 ns at the typical corner after extraction, against the
+# limit of 0.15 ns there, and no leaf's sinks move by more than 50 ps.
+hold_spare_gates
+estimate_parasitics -placement
+source $common_dir/clock_leaves.tcl
+set leaf_nets {}
+foreach net [concat [list $branch_net] $gated_core_nets] {
+  lappend leaf_nets {*}[clock_tree_nets $net]
+}
+lassign [size_clock_leaves $leaf_nets 0.18 0.05] leaf_count -
+puts "clock: $leaf_count leaves sized to their loads"
+
+# spare flops against their neighbours
+lassign [spare_offsets core_clk] spare_offset spare_lines
+write_spare_clock_report $reports/spare_clock.txt $spare_lines
+puts [format "clock: spare flops at most %.3f ns from their neighbours" $spare_offset]
 
 # The balance reads estimates that foretell extraction by the slow corner's
 # rules. The platform's wire values read the top's tree 0.7 ns early

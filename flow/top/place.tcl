@@ -121,11 +121,15 @@ dict for {area points} $spare_points {
 }
 global_connect
 
+# the constraints name the spare gates, which exist only from here
+read_sdc $::env(TOP_SDC)
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+fix_spare_groups
 check_placement
 write_db $results/5_place.odb
 write_def $results/5_place.def

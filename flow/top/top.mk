@@ -65,7 +65,7 @@ check-floorplan-top-bad: $(TOP)/5_place.def
 	sed '/^ *- u_stream.u_buffer.u_sram2.u_macro /s/ N ;/ FS ;/' $< > $(BUILD)/floorplan_top_bad/5_place.def
 	! python3 scripts/check_floorplan.py --top --def $(BUILD)/floorplan_top_bad/5_place.def $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
 
-$(eval $(call digest_rule,cts-top,flow/top/cts.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
+$(eval $(call digest_rule,cts-top,flow/top/cts.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/common/spares.tcl flow/common/clock_leaves.tcl flow/common/extraction.tcl flow/top/libraries.tcl $(wildcard constraints/tc_top.*.sdc)))
 $(TOP)/6_cts.odb: $(TOP)/5_place.def $(call digest,cts-top)
 	$(call layout,flow/top/cts.tcl,$(TOP),cts,$(TOP_ENV))
 
