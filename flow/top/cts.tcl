@@ -19,6 +19,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The tree's cells keep the sizes that the clock step gave them. Repair
+# otherwise takes the sized leaves back up to buf_16.
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] eq "NULL"} { lappend tree_cells [[$iterm getInst] getName] }
+  }
+}
+set_dont_touch [get_cells $tree_cells]
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
