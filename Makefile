@@ -119,7 +119,9 @@ check-mutants:
 	signoff run signoff/tc_top.toml --only mutants --out $(SIGNOFF_OUT)/tc_top.mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/tc_slice.toml --only mutants --out $(SIGNOFF_OUT)/tc_slice.mutants -j $(SIGNOFF_JOBS)
 
-early-top: $(TOP_SYNTH)/tc_top.v views-slice
+# on the placed top, since the constraints name the spare gates that
+# placement adds
+early-top: $(TOP)/5_place.def views-slice
 	signoff run signoff/tc_top.toml --early $< --out $(SIGNOFF_OUT)/tc_top.early -j $(THREADS)
 
 check-flow:
@@ -132,13 +134,6 @@ check-coverage:
 # continuous integration times the top against the placed slice's views
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
-
-# release 1.2's bench, coverage and mutants on the patched copy of the RTL
-.PHONY: check-eco
-check-eco: eco-source
-	signoff run signoff/tc_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tc_top_eco.function -j $(THREADS)
-	signoff run signoff/tc_top_eco.toml --only coverage --out $(SIGNOFF_OUT)/tc_top_eco.coverage -j $(THREADS)
-	signoff run signoff/tc_top_eco.toml --only mutants --out $(SIGNOFF_OUT)/tc_top_eco.mutants -j $(SIGNOFF_JOBS)
 
 check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-mutants check-flow check-early-top
 
@@ -160,7 +155,7 @@ $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
 -include flow/top/top.mk
 
 # the bench's runs and the four-state reset check in the four-state simulator,
-# on rtl/, which is release 1.1's
+# on rtl/
 SIM := $(BUILD)/sim
 RTL_REVISION := 02
 SIM_RUNS := workload slips_a slips_b slips_c skew fold maximum lock orbit reset_core reset_ahb ahb
@@ -213,7 +208,7 @@ cts-slice: $(SLICE)/6_cts.odb
 route-slice: $(SLICE)/8_route.odb
 final-slice: $(SLICE)/9_final.def
 
-SLICE_STAGE_SCRIPTS := flow/slice/settings.tcl flow/slice/corners.tcl flow/common/extraction.tcl $(SLICE_SDC_FILES)
+SLICE_STAGE_SCRIPTS := flow/common/spares.tcl flow/common/clock_leaves.tcl flow/slice/settings.tcl flow/slice/corners.tcl flow/common/extraction.tcl $(SLICE_SDC_FILES)
 $(eval $(call digest_rule,cts-slice,flow/slice/cts.tcl $(SLICE_STAGE_SCRIPTS)))
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.def $(call digest,cts-slice)
 	$(call layout,flow/slice/cts.tcl,$(SLICE),cts,SLICE_SDC=$(SLICE_FLOW_SDC))
@@ -289,13 +284,50 @@ layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
 
 targets: flat-timing clock-targets layout-targets
 
+# spare groups: in place and behind their own gates, at both levels
+.PHONY: spare-groups spare-groups-bad spare-timing spare-timing-bad
+SPARES := $(BUILD)/spares
+spare-groups: $(SLICE)/9_final.def $(TOP)/9_final.def
+	mkdir -p $(SPARES)
+	python3 scripts/check_spares.py --def $(SLICE)/9_final.def --placed-def $(SLICE)/5_place.def | tee $(SPARES)/tc_slice.log
+	python3 scripts/check_spares.py --def $(TOP)/9_final.def --placed-def $(TOP)/5_place.def | tee $(SPARES)/tc_top.log
+
+# the check must fail on a top with one spare cell moved, and on one whose
+# spare flop takes its clock through another cell
+spare-groups-bad: $(TOP)/9_final.def
+	mkdir -p $(SPARES)/bad
+	sed '0,/^ *- spare_band_g00_nand2_2_0 .* PLACED ( \([0-9]*\)0 /s// PLACED ( \11 /' $< > $(SPARES)/bad/moved.def
+	! python3 scripts/check_spares.py --def $(SPARES)/bad/moved.def --placed-def $(TOP)/5_place.def > $(SPARES)/bad/moved.log
+	grep "^FAIL spare_band_g00: spare_band_g00_nand2_2_0 was" $(SPARES)/bad/moved.log
+	sed 's/( spare_band_g00_sdfrtp_2_0 CLK )/( spare_band_g00_buf_4 A )/' $< > $(SPARES)/bad/between.def
+	! python3 scripts/check_spares.py --def $(SPARES)/bad/between.def --placed-def $(TOP)/5_place.def > $(SPARES)/bad/between.log
+	grep "^FAIL spare_band_g00: net spare_band_g00_gclk behind the gate holds" $(SPARES)/bad/between.log
+
+# every group enabled, with a direct link to and from the nearest register,
+# in both modes at the fast and slow corners
+SPARE_RUNS := func_ff_n40C_1v95 shift_ff_n40C_1v95 func_ss_100C_1v60 shift_ss_100C_1v60
+spare_environment = $(call flat_environment,$(1),$(2)) SPARE_TOP_DEF=$(TOP)/9_final.def SPARE_SLICE_DEF=$(SLICE)/9_final.def
+spare-timing: $(foreach run,$(SPARE_RUNS),$(SPARES)/$(run).done)
+	@for run in $(SPARE_RUNS); do grep -q '^PASS' $(SPARES)/$$run.log || { echo "spare timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
+
+$(SPARES)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/$*.log,$(call spare_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) SPARE_REPORT=$(SPARES)/$*.rpt)
+	@touch $@
+
+# the check must fail with one top group's gate on the clock root's output,
+# some 3 ns ahead of its neighbours
+SPARE_BAD_GROUP := spare_band_g05
+spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(SPARES)/bad
+	python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index(' $(SPARE_BAD_GROUP)_sdlclkp_2 ('); end=text.index(');', start); \
+	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(clock_root_out)', text[start:end]) + text[end:])" \
+	  $(TOP_SIGNOFF_RUN)/layout/final.v $(SPARES)/bad/tc_top.v
+	! ( $(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/early_leaf.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/tc_top.v SPARE_REPORT=$(SPARES)/bad/early_leaf.rpt) )
+	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/early_leaf.log
+
 # Every level to GDS and the sign-off runs, then the project's own scripts.
-# The base is release 1.1's slice and top, rebuilt and held to release 1.1's
-# sums; release 1.2 is the patch stage on that top, held to release 1.2's
-# sum, signed off under its own configuration, and the own scripts judge the
-# patched top. Every step runs,
-# and the target fails at the end if any of them failed. The layout repeats
-# exactly only at one thread count, which is pinned here.
+# Every step runs, and the target fails at the end if any of them failed.
+# The layout repeats exactly only at one thread count, which is pinned here.
 SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:
@@ -303,34 +335,19 @@ signoff:
 	$(MAKE) gds-slice views-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-layout"; \
 	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(SIGNOFF_THREADS) || failed="$$failed tc_slice"; \
 	$(MAKE) gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed top-layout"; \
-	$(MAKE) eco-guard eco-guard-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed release-1.1-guard"; \
-	$(MAKE) eco-source synth-eco gds-eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco-layout"; \
-	$(MAKE) eco-release eco-release-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed release-1.2-sum"; \
-	signoff run signoff/tc_top_eco.toml --out $(SIGNOFF_OUT)/tc_top_eco -j $(SIGNOFF_THREADS) || failed="$$failed tc_top_eco"; \
-	$(MAKE) eco-masks eco-masks-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed eco_masks"; \
-	$(MAKE) scan-flush-slice scan-flush-eco SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
-	$(MAKE) flat-timing TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/tc_top_eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed flat_timing"; \
-	$(MAKE) clock-targets TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/tc_top_eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed clock_targets"; \
-	$(MAKE) layout-targets-eco THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout_targets"; \
+	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
+	$(MAKE) spare-groups spare-groups-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed spare_groups"; \
+	$(MAKE) spare-timing spare-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed spare_timing"; \
+	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
+	$(MAKE) flat-timing clock-targets layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed targets"; \
+	$(MAKE) handoff handoff-clock-check model-check model-check-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
-# release 1.1 as it was signed off: its top's own sign-off run and scripts
-.PHONY: signoff-1.1
-signoff-1.1:
-	@failed=""; \
-	$(MAKE) gds-slice views-slice gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed layout"; \
-	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
-	$(MAKE) scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
-	$(MAKE) flat-timing clock-targets layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed targets"; \
-	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.1: release 1.1's top and scripts passed"
-
-# hand-off views for chip integration, of the release layout of the top:
-# release 1.2, the patched release 1.1 top
-RELEASE_TOP := $(BUILD)/tc_top_eco
-RELEASE_TOP_SIGNOFF := $(SIGNOFF_OUT)/tc_top_eco
+# hand-off views for chip integration
+RELEASE_TOP := $(TOP)
+RELEASE_TOP_SIGNOFF := $(SIGNOFF_OUT)/tc_top
 -include flow/handoff.mk
 
-# release 1.2, made in metal on release 1.1's top
+# a metal-only change on the routed top
 -include flow/eco.mk

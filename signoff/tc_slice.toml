@@ -57,3 +57,9 @@ reason = "the scan chains are stitched by location after global placement, so th
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset or clock multiplexer of its own, and test_mode is kept in its port list so that the top wires one scan interface to every copy"
+
+# release 2.0: the power that the spares of release 1.1 cost is taken back,
+# against release 1.1's 5.78 mW (slice-8)
+[[goal]]
+figure = "power_mw"
+max = 5.50

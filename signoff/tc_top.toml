@@ -131,3 +131,13 @@ reason = "an AHB-Lite slave with single zero-wait transfers needs no burst or pr
 what = "unread_input"
 names = ["hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register is wider than 10 bits, and bits that a register does not list are ignored on writes"
+
+# release 2.0: the power and area that the spares of release 1.1 cost are
+# taken back, against release 1.1's 88.55 mW and 517,656 um2 (top-18)
+[[goal]]
+figure = "power_mw"
+max = 85.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 500000
