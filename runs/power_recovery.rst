@@ -1,0 +1,196 @@
+Power recovery (release 2.0)
+============================
+
+Release 1.1's spare groups raised the typical-corner power of the top from
+84.22 mW (release 1.0, top-16) to 88.55 mW (top-18), and the slice from
+5.386 to 5.780 mW (slice-6 to slice-8). The top's figure counts each slice
+at the power of its own run, so the top's own cells account for 2.76 mW and
+the four slices for 1.58 mW.
+
+Analysis
+--------
+
+``scripts/power_split.py`` splits sign-off's per-instance power
+(``power/instances.tsv``) of each run by cell name and by the final DEF's
+nets: the spare cells, the clock cells whose output net reaches a spare
+clock pin, the rest of the clock tree, the cells that repair adds
+(``rebuffer``, ``remap``, ``hold`` and the other repair prefixes, antenna
+cells included) and everything else. Fill, tap and decap cells are left
+out. The runs were read from the kept clean builds of 27e5401 (release 1.0)
+and 140ee21 (release 1.1), which ran sign-off on the same workload.
+
+Top, own cells (the slices and the SRAMs' 5 mW each are counted apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - 1.0 cells
+     - 1.0 mW
+     - 1.1 cells
+     - 1.1 mW
+   * - spare cells
+     - 0
+     - 0.000
+     - 750
+     - 0.486
+   * - clock leaves of spares
+     - 0
+     - 0.000
+     - 59
+     - 1.489
+   * - clock tree, other
+     - 642
+     - 10.919
+     - 682
+     - 11.722
+   * - repair's cells
+     - 9,823
+     - 3.695
+     - 14,571
+     - 3.632
+   * - rest
+     - 32,806
+     - 28.061
+     - 32,520
+     - 28.105
+   * - all (SRAMs' Liberty power included)
+     - 43,271
+     - 42.674
+     - 48,582
+     - 45.433
+
+Slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - 1.0 cells
+     - 1.0 mW
+     - 1.1 cells
+     - 1.1 mW
+   * - spare cells
+     - 0
+     - 0.000
+     - 240
+     - 0.156
+   * - clock leaves of spares
+     - 0
+     - 0.000
+     - 22
+     - 0.220
+   * - clock tree, other
+     - 402
+     - 1.895
+     - 399
+     - 1.919
+   * - repair's cells
+     - 1,640
+     - 0.187
+     - 1,836
+     - 0.184
+   * - rest
+     - 15,802
+     - 3.304
+     - 15,780
+     - 3.302
+   * - all
+     - 17,844
+     - 5.386
+     - 18,277
+     - 5.780
+
+What each measure can save, read from these tables:
+
+- Spare flops behind their gate: the flops' clock pins are most of the
+  spare cells' power (0.378 of 0.486 mW at the top, 0.121 of 0.156 mW in a
+  slice); the gates' own clock pins remain (0.108 and 0.035 mW).
+- No leaf of their own: the leaves that reach spare pins cost 1.489 mW at
+  the top and 0.220 mW a slice, and the tree above them 0.80 mW more at the
+  top. With one sink a group, most of this returns.
+- Leaf sizes: the top's tree is 11.7 mW, of which the leaves behind clock
+  gates are mostly ``buf_16`` (451 in release 1.1). Sized to their loads
+  they can give back a share of it beyond the spares' cost.
+- Repair: the repair's cells cost about the same power in both releases
+  (3.7 and 3.6 mW) but 30,000 um² more area (``remap`` cells from 12,000 to
+  41,000 um²). The measure serves the area goal, not power.
+
+The sum for the slice is about 0.36 mW of the 0.39 mW, which puts 5.50 mW
+within reach, so the concern of the review (DR-37) is not confirmed. For the
+top, 2.3 to 2.8 mW of its own and 1.4 mW through the slices make 85.5 mW
+reachable without the leaf sizes.
+
+Layout runs
+-----------
+
+Every run below is the layout flow at 8 threads on release 2.0's RTL. The
+figures are the flow's own (placement estimates at the tree step,
+extraction of the routed design for the final setup and hold); the power
+figure is sign-off's power check alone (``--only power``) where it ran.
+Sign-off figures of the closing run are in ``release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Run
+     - Change
+     - Result
+   * - slice-11
+     - spare gates taken off the clock before the tree and hung afterwards
+       on the leaf of the nearest ungated register
+     - nearest ungated registers 265 to 572 um away, since most slice
+       registers are gated; given up
+   * - slice-12
+     - the leaf chosen by the offset of the spare flops from their eight
+       nearest registers, weighed against wire
+     - offsets -0.35 to +0.03 ns; the spare timing check passed at ff
+       (worst link 0.099 ns), but the spare flops widened the slice's
+       insertion spread from 0.28 to 0.58 ns
+   * - top-19
+     - as slice-12 at the top, with a delay cell of its own for a group
+       that no leaf within 100 um served within 0.1 ns
+     - leaves of the ungated tree stand far apart: offsets up to +0.72 ns
+       and wires up to 950 um; spare timing failed at ff (worst link
+       -0.167 ns)
+   * - top-20, slice-13
+     - spare gates left on the clock as sinks of the tree, which balances
+       each to the delay behind it; nothing built behind them
+     - offsets -0.18 to +0.11 ns at the top, -0.12 to +0.11 in the slice;
+       spare timing passed at ff (0.030 ns) and ss (0.347 ns); top cell
+       area 549,518 um² with 80,689 um² of ``remap`` cells; slice power
+       5.565 mW
+   * - top-21
+     - repair without rebuilding cones after the tree and on the router's
+       estimate
+     - 499,620 um², setup -0.349 ns
+   * - top-22
+     - cones rebuilt after the tree only
+     - 504,946 um², setup +0.144 ns, insertion 5.928 ns (estimate)
+   * - top-23
+     - leaves built at ``clkbuf_16`` and each sized down to its load
+       (0.18 ns slew, 50 ps added delay); the top's tree cells dont_touch
+       during repair, which had taken them up to ``buf_16``
+     - 492,137 um², setup +0.131 ns, insertion 5.386 ns
+   * - slice-14, top-24
+     - leaf sizes in the slice too (50 leaves smaller)
+     - slice power 5.509 mW; top 495,693 um², setup +0.116 ns, hold
+       +0.099 ns, insertion 5.584 ns, core spread 0.456 ns (estimates).
+       The candidate for the closing run
+   * - slice-15, top-25
+     - slice leaves allowed 0.1 ns of added delay (101 leaves smaller)
+     - slice power 5.459 mW; the top placed differently and missed:
+       setup -0.047 ns, insertion 6.017 ns and core spread 0.709 ns
+       (estimates). Taken back to slice-14's setting
+
+The top's results move by several tenths of a nanosecond between runs
+whose only change is the slice's views, because timing-driven placement
+reads them. Judged on one run each, the settings above are not a sweep.
+
+Not done
+--------
+
+The repair's buffers were not recovered after routing (the plan's
+``-recover_power`` step), and the hold margin of the top's slow timing
+model on ``in_lane`` was not worked on. Both stay open in the README.
