@@ -387,6 +387,43 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        eco-release-bad``, which sees the comparison fail on a DEF with one
        coordinate changed (eco-4). ``signoff lock`` with the testbench in
        the lock is not run yet.
+   * - DR-35
+     - high
+     - With the spare flops behind their group's clock gate, the top's
+       clock script would gather each spare gate's net with the design's
+       gated nets, build a tree on it and move the gate to its flops'
+       centre, about 50 buffers at the top and 16 a slice, and the groups
+       would leave their grid points.
+     - Neither level builds anything behind a spare gate or moves one. The
+       spare gates are sinks of the tree, every spare cell is fixed once
+       placed, and a check holds each group to its placed cells and its
+       flops to the gate's own net.
+     - ``make spare-groups`` (50 and 16 groups pass), seen failing by
+       ``make spare-groups-bad`` on a moved cell and on a flop clocked
+       through another cell; sign-off cell area.
+   * - DR-36
+     - high
+     - A spare gate hung on the nearest leaf can clock its flops far from
+       their neighbours once enabled: at the top the nearest leaves drive
+       clock gates early or registers late by the gate's own delay, and a
+       skew bar alone would accept 0.6 ns.
+     - The bar is hold on a direct link to and from the nearest register at
+       ff and ss in both modes, with every GATE held high, beside the core
+       skew. The tree builder takes each spare gate as a sink and balances
+       it to the delay behind it, so no leaf of its own is built by hand.
+     - ``make spare-timing`` (four runs) and ``make spare-timing-bad``, which
+       fails with one gate on the clock root's output. Leaves chosen by
+       hand after the tree missed hold by 0.167 ns at ff (top-19,
+       ``runs/power_recovery.rst``).
+   * - DR-37
+     - medium
+     - The slice's 5.45 mW was probably out of reach.
+     - The analysis of the per-instance power of releases 1.0 and 1.1 came
+       first. It puts 0.36 of the slice's 0.39 mW within the measures'
+       reach, so the concern was not confirmed, and the goals are the top
+       at most 85.5 mW and the slice at most 5.50 mW.
+     - ``runs/power_recovery.rst``; sign-off's power check at both levels
+       in the closing run (``runs/release.rst``).
    * - DR-38
      - medium
      - The revision comes from ``designs/``, which is not locked. A

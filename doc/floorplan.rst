@@ -357,18 +357,23 @@ change can be made in metal only. A group is 15 cells:
      - inputs low, outputs open, dont_touch
    * - ``sdfrtp_2``
      - 2
-     - ``CLK`` on ``core_clk``, ``D``, ``SCD`` and ``SCE`` low,
+     - ``CLK`` on the group's ``GCLK``, ``D``, ``SCD`` and ``SCE`` low,
        ``RESET_B`` high, ``Q`` open
    * - ``sdlclkp_2``
      - 1
-     - ``CLK`` on ``core_clk``, ``GATE`` and ``SCE`` low, ``GCLK`` open
+     - ``CLK`` a sink of the ``core_clk`` tree, ``GATE`` and ``SCE`` low,
+       ``GCLK`` to the group's two flops
 
-The flops and the clock gate are ordinary sinks of the clock tree and are
-not dont_touch, because the tree builder will not reach a sink through a
-dont_touch cell, and a flop with a constant clock would be an untimed
-register. They are on no scan chain, since the groups are inserted after
-the chains are stitched. A spare flop that a metal-only change uses joins a
-chain then, as ``spare_region_g01_sdfrtp_2_0`` joined chain 6 in release
+From release 2.0 the flops are behind their group's own clock gate, which
+is held off, so they do not toggle and the tree sees one sink a group.
+Every spare cell is dont_touch and is fixed once placement has legalized
+it. The tree builder takes each spare gate as a sink and balances it to the
+delay behind it; nothing is built behind the gate and the gate is not
+moved. The constraints time the gates' ``GATE`` pins as unknown, so the
+flops stay clocked and timed. The spare flops are on no scan chain, since
+the groups are inserted after the chains are stitched. A spare flop that a
+metal-only change uses joins a chain then, as ``spare_region_g01_sdfrtp_2_0``
+joined chain 6 in release
 1.2. Each group is created at its grid point after the
 first global placement and is legalized with the rest of the cells, with
 one free site on each side of ``conb_1``.
@@ -452,6 +457,16 @@ the tree builder builds the trees behind the gates and the branch. The
 placer leaves a gate beside its enable logic, up to 700 um from its
 registers, and the tree behind it then needs repeaters before it can branch.
 With the gates moved, the top's registers are clocked about 0.5 ns earlier.
+
+From release 2.0 the leaves are built at ``clkbuf_16`` and then each is
+sized down, within its own family (``clkbuf_4`` to ``clkbuf_16``,
+``buf_4`` to ``buf_16``), to the smallest size that keeps the slew at its
+sinks within 0.18 ns on the slow corner's estimates and delays them by no
+more than 50 ps, so that the tree's balance holds. The top's tree cells
+are then held at those sizes through repair, which would otherwise take
+the leaves behind the clock gates up to ``buf_16``. The slice's leaves are
+sized the same way. Spare gates and the leaves that reach them are part of
+the tree like any other sink (see Spare cells).
 
 The top's tree and the slices' registers are then balanced
 (``flow/top/clock_balance.tcl``). A slice's register is clocked at its tap's

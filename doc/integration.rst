@@ -191,10 +191,19 @@ that a change after hand-off can be made in metal only. Each spare group
 holds a ``conb_1`` tie, two each of ``nand2_2``, ``nor2_2`` and ``inv_2``,
 one each of ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``buf_4`` and
 ``clkbuf_4``, two ``sdfrtp_2`` flops and one ``sdlclkp_2`` clock gate. The
-logic cells have their inputs tied low, open outputs and dont_touch. The
-flops and the clock gate are clocked by ``core_clk`` through the tree, with
-their data, scan and gate inputs low and their resets high, and are on no
-scan chain.
+logic cells have their inputs tied low and open outputs. From release 2.0
+the two flops take their clock from the group's own clock gate, whose GATE
+and SCE are tied to the tie cell's low output, so the flops never toggle
+and the clock tree sees one sink a group. The gate's clock pin is a sink of
+the tree, which balances it to the delay behind it, so that an enabled
+flop is clocked close to the registers around the group. The flops' data,
+scan and enable inputs are low, their resets high, and they are on no scan
+chain. Every spare cell is dont_touch and fixed once placed.
+
+The constraints time the spare gates' GATE pins as unknown
+(``set_logic_dc`` in ``tc_top.spares.sdc`` and ``tc_slice.spares.sdc``),
+so that the spare flops stay clocked in every analysis. A timing tool that
+propagates the tie's constant would see them as unclocked.
 
 .. list-table::
    :header-rows: 1
@@ -217,55 +226,56 @@ scan chain.
      - 8
      - four along each strip, beside the read capture registers
 
-Every logic cell lies within about 160 um of routed wire from a group
-(167.7 um in the top and 162.1 um in the slice, top-17 and slice-7). The
+Every logic cell lies within about 160 um of routed wire from a group. The
 channels and lane strips hold repeaters only and have no groups. The
 instance names start with ``spare_``, and the hand-off's ``spares.txt`` of
 each level lists every spare cell with its place.
 
-A metal-only change is made on the routed database of the release, as
-release 1.2 was:
+A group's flops are enabled by moving its gate's GATE pin from the tie's
+low output (net ``spare_..._low``) to its high output (``spare_..._high``)
+in the same group. That changes no clock-tree cell, place or sink. ``make
+spare-timing`` shows, with every group enabled in this way, that a direct
+link from the nearest register's Q to a spare flop's SCD and from a spare
+flop's Q to that register's SCD meets hold at ff and ss in both modes, so
+a spare flop can join a scan chain beside its nearest register without a
+delay cell.
+
+A metal-only change is made on the routed database of the release:
 
 #. The change of RTL is a patch in ``eco/``, which the build applies to a
    copy, so that ``rtl/`` and the flow stay at the release and ``make``
    rebuilds its databases exactly. A change of function sets its layout
    revision (ID bits 7:0) in the patched design's bench settings in
-   ``designs/`` instead of patching the testbench, which checks the
-   function of the revision that it is given. The bench, coverage and
+   ``designs/`` instead of patching the testbench. The bench, coverage and
    mutants run on the patched copy, and its synthesis is the reference of
    the equivalence check.
-#. The new logic is mapped by hand onto spares near the logic it joins.
-   ``flow/eco/release_1_2.tcl`` lists every pin with the net it joins. A
-   spare flop keeps its clock pin on the tree and takes the reset net of
-   its neighbour register, and it joins a scan chain between two flops
-   whose clock arrivals are close to its own, because no delay cell is free
-   to mend hold on the new links. A long new net is driven by a group's
-   ``buf_4``.
-#. The patch stage (``make eco-top``) runs only on a base whose top DEF
-   and slice views equal the release's MD5 sums (``runs/release_1_1.md5``).
-   It reconnects the pins on the routed database and stops if a cell moved
-   or changed or if a changed net had wiring on met5. The changed nets lose
-   their wires and are routed on met1 to met4 in a session of their own
-   from the DEF, in which every other net, clock nets included, is held as
-   special wiring, so that no other wire moves. Their wiring is spliced
-   into the patched DEF, and the antenna check runs before the patched
-   database, DEF, netlists, scan listing and spare list are written.
-#. The ECO's sign-off configuration (``signoff/tc_top_eco.toml``) holds the
-   patched top to the release's DEF: the same cells in the same places,
-   fill included, the same ports, pins, outline and clock tree, and li1,
-   met5 and via4 unchanged. ``make eco-masks`` compares every layer of the
-   two GDS files, and only mcon, met1 to met4 and via to via3 may differ.
-   The project's own scripts and the hand-off then run on the patched top.
-#. Once the change is released, the MD5 sum of the patched top's DEF is
-   kept beside the base's (``runs/release_1_2.md5``), and every later
-   ``make signoff`` checks that the patch stage repeats it.
+#. The new logic is mapped by hand onto spares near the logic it joins, in
+   a change script that lists every pin with the net it joins (release
+   1.2's ``flow/eco/release_1_2.tcl`` at tag ``v1.2.1`` is an example). A
+   long new net is driven by a group's ``buf_4``.
+#. ``make eco-top ECO_CHANGES=SCRIPT`` reconnects the pins on the top's
+   routed database and stops if a cell moved or changed or if a changed
+   net had wiring on met5. The changed nets lose their wires and are routed
+   on met1 to met4 in a session of their own from the DEF, in which every
+   other net, clock nets included, is held as special wiring, so that no
+   other wire moves. Their wiring is spliced into the patched DEF, and the
+   antenna check runs before the patched database, DEF, netlists, scan
+   listing and spare list are written (``build/tc_top_eco``).
+#. The change gets a sign-off configuration of its own, as release 1.2's
+   ``signoff/tc_top_eco.toml`` at ``v1.2.1``: the same limits, a
+   ``[frozen]`` table that holds the patched top to the release's DEF (the
+   same cells in the same places, fill included, the same ports, pins,
+   outline and clock tree, and li1, met5 and via4 unchanged) and its own
+   targets. ``make eco-masks`` compares every layer of the two GDS files,
+   and only mcon, met1 to met4 and via to via3 may differ.
+#. Before the patch stage the rebuilt base is held to the release's MD5
+   sums, and once the change is released the patched top's DEF gets a sum
+   of its own, as ``make signoff`` did at ``v1.2.1``.
 
-Release 1.2 used 15 spare cells of three groups of the top region
-(``spare_region_g00``, ``g01`` and ``g03``) and left 735 in the top and all
-240 of each slice. The patched top's ``spares.txt`` in the hand-off marks
-each used cell with the nets it joins. The changed masks are mcon, met1 to
-met4 and via to via3; a chip that takes release 1.2 after release 1.1 needs
-only those masks again.
+Releases 1.1 and 1.2 are rebuilt from tag ``v1.2.1``, whose ``make
+signoff`` rebuilds release 1.1's layout and applies release 1.2's patch.
+Release 2.0 has release 1.2's function in ``rtl/`` and an all-layer layout
+of its own, with all 750 spare cells of the top and 240 of each slice free.
 
 Resets
 ------
