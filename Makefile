@@ -296,7 +296,7 @@ spare-groups: $(SLICE)/9_final.def $(TOP)/9_final.def
 # spare flop takes its clock through another cell
 spare-groups-bad: $(TOP)/9_final.def
 	mkdir -p $(SPARES)/bad
-	sed '0,/^ *- spare_band_g00_nand2_2_0 .* PLACED ( \([0-9]*\)0 /s// PLACED ( \11 /' $< > $(SPARES)/bad/moved.def
+	sed '/^ *- spare_band_g00_nand2_2_0 /s/ FIXED ( \([0-9]*\)0 / FIXED ( \11 /' $< > $(SPARES)/bad/moved.def
 	! python3 scripts/check_spares.py --def $(SPARES)/bad/moved.def --placed-def $(TOP)/5_place.def > $(SPARES)/bad/moved.log
 	grep "^FAIL spare_band_g00: spare_band_g00_nand2_2_0 was" $(SPARES)/bad/moved.log
 	sed 's/( spare_band_g00_sdfrtp_2_0 CLK )/( spare_band_g00_buf_4 A )/' $< > $(SPARES)/bad/between.def
@@ -322,7 +322,8 @@ spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index(' $(SPARE_BAD_GROUP)_sdlclkp_2 ('); end=text.index(');', start); \
 	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(clock_root_out)', text[start:end]) + text[end:])" \
 	  $(TOP_SIGNOFF_RUN)/layout/final.v $(SPARES)/bad/tc_top.v
-	! ( $(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/early_leaf.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/tc_top.v SPARE_REPORT=$(SPARES)/bad/early_leaf.rpt) )
+	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/early_leaf.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/tc_top.v SPARE_REPORT=$(SPARES)/bad/early_leaf.rpt)
+	grep "^FAIL spare timing, ff_n40C_1v95, func" $(SPARES)/bad/early_leaf.log
 	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/early_leaf.log
 
 # Every level to GDS and the sign-off runs, then the project's own scripts.
