@@ -34,11 +34,17 @@ report_checks -path_delay min -digits 3 -corner fast -group_path_count 10 > $rep
 puts "global route: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 write_db $results/7_groute.odb
 
-# detailed route, then diodes for what the router's own check still finds
+# Detailed route, then diodes for every net within 10% of the antenna
+# limit. The router's own check passed a net at exactly the limit, which
+# sign-off counts as a miss (top-26).
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set block [ord::get_db_block]
 set round 0
-while {[check_antennas -report_file $reports/antenna_$round.rpt] > 0 && $round < 3} {
+while {$round < 3} {
+  check_antennas -report_file $reports/antenna_$round.rpt
+  set cells [llength [$block getInsts]]
   repair_antennas -ratio_margin 10
+  if {[llength [$block getInsts]] == $cells} break
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   incr round
 }
