@@ -183,6 +183,23 @@ Sign-off figures of the closing run are in ``release.rst``.
      - slice power 5.459 mW; the top placed differently and missed:
        setup -0.047 ns, insertion 6.017 ns and core spread 0.709 ns
        (estimates). Taken back to slice-14's setting
+   * - slice-14, top-24 sign-off
+     - ``make signoff`` of 812e884 in a clean clone
+     - slice: every check but ``constrained`` (the spare gates' GATE
+       pins, timed as unknown by ``set_logic_dc``, counted as 16
+       unconstrained endpoints), the power goal (5.509 mW) and the record.
+       Top: 85.25 mW by the power check's instances (goal 85.5), 495,693
+       um²; ``constrained`` failed the same way on 50 pins, and ``antenna``
+       on one net at a ratio of exactly 400 (the limit), which the router's
+       own check had passed
+   * - top-26
+     - spare gates timed with SCE taken as on (``set_case_analysis``), so
+       GATE stays a constant; after detailed routing, diodes for every net
+       within 10% of the antenna limit
+     - slice layout unchanged (same DEF and views); the slice's
+       ``constrained``, ``exceptions``, ``sdc`` and ``clocks`` pass. Top:
+       4 more diodes, 495,762 um², setup +0.115 ns and hold +0.099 ns on the
+       flow's extraction. The closing run (``release.rst``)
 
 The top's results move by several tenths of a nanosecond between runs
 whose only change is the slice's views, because timing-driven placement
