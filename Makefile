@@ -121,7 +121,7 @@ check-mutants:
 
 # on the placed top, since the constraints name the spare gates that
 # placement adds
-early-top: $(TOP)/5_place.def views-slice
+early-top: $(BUILD)/tc_top/5_place.def views-slice
 	signoff run signoff/tc_top.toml --early $< --out $(SIGNOFF_OUT)/tc_top.early -j $(THREADS)
 
 check-flow:

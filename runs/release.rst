@@ -1,3 +1,33 @@
+Release 2.0
+===========
+
+Release 2.0 is an all-layer release of both levels with release 1.2's
+function in ``rtl/`` and layout revision 0x02. Its layout keeps release
+1.1's spare groups, clocks each group's flops through the group's own gate
+and takes back the power and area that the spares cost
+(``power_recovery.rst``). Releases 1.1 and 1.2 are rebuilt from tag
+``v1.2.1``.
+
+Runs
+----
+
+@RUNS@
+
+Release 1.2 against 2.0
+-----------------------
+
+@VS@
+
+Power by category, from sign-off's per-instance power of each run
+(``scripts/power_split.py``; release 1.2's slice is release 1.1's):
+
+@SPLIT@
+
+Not run
+-------
+
+@NOTRUN@
+
 Release 1.2.1
 =============
 
