@@ -11,22 +11,128 @@ and takes back the power and area that the spares cost
 Runs
 ----
 
-@RUNS@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 812e884 with an empty
+       ``build/``, at 8 threads (slice-14, top-24)
+     - stopped
+     - the slice failed ``constrained`` (the spare gates' GATE pins timed as
+       unknown counted as unconstrained endpoints), its power goal and its
+       record; the top failed ``constrained``, ``antenna`` (one net at
+       exactly the limit) and ``record``, and met its power and area goals
+       (85.25 mW, 495,693 um²). Stopped after the top's sign-off
+   * - ``make signoff`` in a clean clone of 7c37beb at 8 threads (slice-14,
+       top-26); the record of d7399ff and the pending rows of bf5da82 were
+       pulled into the clone before sign-off read them, and neither is a
+       build input
+     - 34.5 min
+     - ``tc_slice`` SIGNOFF OPEN (28 checks pass, power goal 5.509 mW open);
+       ``tc_top`` SIGNOFF FAIL on ``electrical`` (one net), ``levels`` open,
+       power 85.25 mW and cell area 495,762 um² within their goals; spare
+       groups and spare timing pass with their bad inputs; scan flush
+       passes; flat timing fails in shift mode at ss (reset bypass, -0.443
+       ns); the hand-off is written and its clock view passes; the model
+       comparison fails on ``in_lane`` setup (70 ps). ``signoff: failed:
+       tc_top targets handoff``
+   * - ``make clock-targets`` and ``make layout-targets`` in the same clone,
+       which ``make signoff`` had skipped after flat timing failed
+     - 2 min
+     - insertion 5.632 ns, core skew 0.515 ns, tap spread 0.031 ns, hold
+       buffers 2.02% of the top; density 49.95%, plain channels 29.90 um;
+       both pass
+   * - ``.ci/run`` in a clean clone of fd2dda0 with an empty HOME
+     - 10.1 min
+     - passed; the later commits change records, documents and pending rows only
+   * - ``signoff lock``
+     - seconds
+     - LOCK PASS
 
 Release 1.2 against 2.0
 -----------------------
 
-@VS@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (eco-4, slice-10)
+     - Release 2.0 (top-26, slice-14)
+   * - power, top and slice
+     - 88.55 and 5.780 mW
+     - 85.25 and 5.509 mW
+   * - top cell area
+     - 517,656 um²
+     - 495,762 um²
+   * - setup, top and slice (sign-off)
+     - +0.460, +0.452 ns
+     - +0.326, +0.627 ns
+   * - hold, top and slice (sign-off)
+     - +0.099, +0.169 ns
+     - +0.104, +0.157 ns
+   * - flat hold, ff
+     - +0.093 ns
+     - +0.103 ns
+   * - insertion, core skew, tap spread
+     - 5.399, 0.437, 0.029 ns
+     - 5.632, 0.515, 0.031 ns
+   * - IR drop, top and slice
+     - 0.18%, 0.005%
+     - 0.18%, 0.008%
 
 Power by category, from sign-off's per-instance power of each run
 (``scripts/power_split.py``; release 1.2's slice is release 1.1's):
 
-@SPLIT@
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - Top 1.2 mW
+     - Top 2.0 mW
+     - Slice 1.2 mW
+     - Slice 2.0 mW
+   * - spare cells
+     - 0.486
+     - 0.109
+     - 0.156
+     - 0.035
+   * - clock leaves that reach spare pins
+     - 1.489 (59)
+     - 1.758 (77, shared with registers)
+     - 0.220 (22)
+     - 0.160 (12)
+   * - clock tree, other
+     - 11.723
+     - 9.483
+     - 1.919
+     - 1.837
+   * - repair's cells
+     - 3.634
+     - 3.800
+     - 0.184
+     - 0.180
+   * - rest
+     - 28.105
+     - 28.063
+     - 3.302
+     - 3.296
+   * - own cells in all (the top's with the SRAMs' Liberty power)
+     - 45.437
+     - 43.213
+     - 5.780
+     - 5.509
 
 Not run
 -------
 
-@NOTRUN@
+``signoff run --release`` was not run, since neither level passes.
+Simulation of the final netlists with back-annotated delays, any timing of
+the SRAM beyond its typical view, a recovery of the repair's buffers after
+routing and work on the timing models' ``in_lane`` margin were not run.
 
 Release 1.2.1
 =============

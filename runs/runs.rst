@@ -265,8 +265,27 @@ router's own count.
      - not reported
      - 0
      - as eco-3, same DEF and GDS
+   * - slice-11 to slice-15, top-19 to top-25
+     - release 2.0 layout runs on the flow's own figures
+       (``power_recovery.rst``)
+     - +0.116 (top-24)
+     - 0
+     - +0.099 (top-24)
+     - not read
+     - 0
+     - 495,693 um² (top-24)
+   * - slice-14, top-26
+     - ``make signoff`` from a clean clone of release 2.0: ``tc_slice``
+       SIGNOFF OPEN (power goal), ``tc_top`` SIGNOFF FAIL (one net's slew
+       and capacitance)
+     - +0.326
+     - 0
+     - +0.104
+     - not read
+     - 0
+     - 4.287 mm², 495,762 um², 85.25 mW
 
-Records: ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
+Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
 and target script excerpts of the closing run of release 1.2 (slice-9,
