@@ -26,10 +26,10 @@ Runs
        record; the top failed ``constrained``, ``antenna`` (one net at
        exactly the limit) and ``record``, and met its power and area goals
        (85.25 mW, 495,693 um²). Stopped after the top's sign-off
-   * - ``make signoff`` in a clean clone of 7c37beb at 8 threads (slice-14,
-       top-26); the record of d7399ff and the pending rows of bf5da82 were
-       pulled into the clone before sign-off read them, and neither is a
-       build input
+   * - ``make signoff`` in a clean clone of cf02a14 at 8 threads (slice-14,
+       top-26); the top's record row and the level check's pending row of
+       bf5da82 were pulled into the clone before sign-off read them, and
+       neither is a build input
      - 34.5 min
      - ``tc_slice`` SIGNOFF OPEN (28 checks pass, power goal 5.509 mW open);
        ``tc_top`` SIGNOFF FAIL on ``electrical`` (one net), ``levels`` open,
