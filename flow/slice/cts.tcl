@@ -27,7 +27,7 @@ estimate_parasitics -placement
 # leaves sized to their loads, as at the top
 source flow/common/clock_leaves.tcl
 set clock_port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-lassign [size_clock_leaves [clock_tree_nets $clock_port_net 1] 0.18 0.05] leaf_count -
+lassign [size_clock_leaves [clock_tree_nets $clock_port_net 1] 0.20 0.05] leaf_count -
 puts "cts: $leaf_count leaves sized to their loads"
 
 lassign [spare_offsets core_clk] spare_offset spare_lines
