@@ -3,11 +3,13 @@ create_clock -name hclk -period 25.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.4 [get_clocks {core_clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk hclk}]
 
-# The layout leaves scan_en free, so that it gets its buffer tree and the
-# shift paths are repaired, at the functional period, with the rest. test_mode
-# is held at 0, because its reset bypass would otherwise time the AHB reset
-# into core registers at the functional period.
-set_case_analysis 0 [get_ports test_mode]
+# The layout leaves scan_en and test_mode free, so that scan_en gets its
+# buffer tree, the shift paths are repaired, at the functional period, with
+# the rest, and the reset bypasses of test mode are timed under the bounds of
+# tc_top.ports.sdc. test_mode itself changes only with the clocks stopped,
+# and sign-off holds it constant in each mode, so its own launches are not
+# timed here either.
+set_false_path -from [get_ports test_mode]
 
 set_max_transition 1.5 [current_design]
 
@@ -20,3 +22,11 @@ source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]
 
 source [file join [file dirname [info script]] tc_top.spares.sdc]
+
+# In test mode the core reset reaches the slices' registers through the
+# bypass and the slices' reset pins. The slices' timing views count that pin
+# from the slice's own clock, so the view gives the top the slice's clock
+# insertion (2.8 ns at the slow corner) more than the flat path has. The
+# layout holds the top's share to the bound less that insertion and 0.5 ns
+# for extraction; flat timing judges the whole path.
+set_max_delay 9.2 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_slice*/rst_n]
