@@ -26,10 +26,32 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 puts "eco before: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 
 set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+
+# place and size of every cell, to find what a repair changed
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
 }
+
+# nets of new, moved or resized cells, whose wires are taken out
+proc touched_nets {block states} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $states $name] && [dict get $states $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  return $touched
+}
+
+set placed [cell_states $block]
 
 # The clock is balanced again on the routed tree. Extraction gives the
 # offset between the top and the slices, and the cells that mend it are
@@ -49,28 +71,31 @@ source $platform/setRC.tcl
 read_spef -corner slow $results/8_route.ss_100C_1v60.spef
 read_spef -corner fast $results/8_route.ff_n40C_1v95.spef
 
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement
-
-# new, moved or resized cells lose the wires of their nets
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+# Slew and capacitance are repaired on the extracted wires, and the nets
+# that the repair touched are routed again. A rerouted net can take a detour
+# that breaks a limit again (top-26: 547 um for a 96 um span behind a
+# buf_1), so the routed result is extracted and repaired until no cell
+# changes, at most three rounds.
+set round 0
+while {1} {
+  incr round
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement
+  set touched [touched_nets $block $placed]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  puts "eco: round $round, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  if {![dict size $touched]} break
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  if {$round == 3} break
+  extract_corners $results/8_eco
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_$round.rpt
+  set placed [cell_states $block]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 write_db $results/8_eco.odb
