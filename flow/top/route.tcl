@@ -20,7 +20,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # logic on the router's estimate bought a few tens of ps for 1.4% of cell
 # area, and extraction reads the routed top about 0.1 ns better than this
 # estimate does.
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
