@@ -145,8 +145,10 @@ SLICE_VIEWS := $(SLICE)/views
 views-slice: $(foreach c,$(SLICE_CORNERS),$(SLICE_VIEWS)/tc_slice_$(c).lib)
 
 $(eval $(call digest_rule,views-slice,flow/slice/views.tcl flow/slice/clock_window.py constraints/tc_slice.views.sdc constraints/tc_slice.ports.sdc))
-$(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def $(call digest,views-slice)
-	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
+# a routed slice is timed on its sign-off parasitics, so sign-off runs first
+SLICE_VIEW_SPEF := $(if $(filter 9_final,$(SLICE_VIEW_STAGE)),$(SIGNOFF_OUT)/tc_slice/parasitics/%.spef)
+$(SLICE_VIEWS)/tc_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).def $(SLICE_VIEW_SPEF) $(call digest,views-slice)
+	$(call layout,flow/slice/views.tcl,$(SLICE),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(if $(SLICE_VIEW_SPEF),VIEW_SPEF=$(SIGNOFF_OUT)/tc_slice/parasitics/$*.spef))
 	if [ $* = ss_100C_1v60 ]; then python3 flow/slice/clock_window.py $(SLICE_VIEWS)/tc_slice.lef; fi
 
 $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
@@ -333,8 +335,9 @@ SIGNOFF_THREADS := 8
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) gds-slice views-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-layout"; \
+	$(MAKE) gds-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-layout"; \
 	signoff run signoff/tc_slice.toml --out $(SIGNOFF_OUT)/tc_slice -j $(SIGNOFF_THREADS) || failed="$$failed tc_slice"; \
+	$(MAKE) views-slice THREADS=$(SIGNOFF_THREADS) || failed="$$failed slice-views"; \
 	$(MAKE) gds-top THREADS=$(SIGNOFF_THREADS) || failed="$$failed top-layout"; \
 	signoff run signoff/tc_top.toml --out $(SIGNOFF_OUT)/tc_top -j $(SIGNOFF_THREADS) || failed="$$failed tc_top"; \
 	$(MAKE) spare-groups spare-groups-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed spare_groups"; \

@@ -11,8 +11,12 @@ read_lef $cell_lef
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_db $results/$stage.odb
 
-# the routed slice gives its tree's latency and its extracted wires
-set routed [file exists $results/$stage.$corner.spef]
+# The routed slice gives its tree's latency and its wires, read from the
+# slice sign-off run's extraction as in the flat run and the hand-off. The
+# layout's own extraction puts less load on the clock tree, and the lane hold
+# arcs came out 46 ps short at the slow corner.
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+set routed [expr {$spef ne ""}]
 if {$routed} {
   set ::clock_tree_built 1
 }
@@ -20,7 +24,7 @@ read_sdc constraints/tc_slice.views.sdc
 source $platform_dir/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $results/$stage.$corner.spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
