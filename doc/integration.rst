@@ -131,6 +131,12 @@ loads of sign-off stand in ``tc_top.drivers.sdc`` and
 constraints source. A driving cell in the views SDC would be taken from the
 slow library and counted into every arc of every corner's model.
 
+The slice's routed views are timed on the slice sign-off run's extraction,
+the SPEF that the hand-off and flat timing read, one corner a session. The
+layout tool's own extraction loads the slice's clock tree differently and
+made the lane hold arcs up to 46 ps short at ss, so the slice is signed off
+before its views are written and the top is laid out.
+
 The top's models leave the clock uncertainty to the chip. Their setup and
 hold arcs include the block's 5% derate, and their delay arcs (clock to
 output) are written without it, so the chip's own derate applies to them.
@@ -325,6 +331,12 @@ With ``test_mode`` at 1 the reset registers are bypassed, so ``core_rst_n``
 drives the core's flops and ``hresetn`` the core half of the bridge
 directly. Both resets must therefore be held high during shift, as the scan
 flush (``make scan-flush-top``) holds them.
+
+In test mode ``core_rst_n`` reaches every core register within 12.5 ns at
+ss, which only flat timing judges across both levels: the slice's timing
+view counts its ``rst_n`` pin from the slice's own clock, so a bound that
+ignores clock latency reads the slice's insertion too well. The top's
+layout holds its own share to 9.2 ns for that reason.
 
 Scan chains
 -----------

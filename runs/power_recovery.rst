@@ -199,15 +199,104 @@ Sign-off figures of the closing run are in ``release.rst``.
      - slice layout unchanged (same DEF and views); the slice's
        ``constrained``, ``exceptions``, ``sdc`` and ``clocks`` pass. Top:
        4 more diodes, 495,762 um², setup +0.115 ns and hold +0.099 ns on the
-       flow's extraction. The closing run (``release.rst``)
+       flow's extraction. The closing run of cf02a14 (``release.rst``)
+   * - slice-16
+     - power recovery after the tree (``-recover_power`` with 0.4 ns of
+       setup kept), the plan's measure on the repair
+     - the recovery changed no cell, since the repair before it already
+       sizes cells down for area (714 of 1,640 resized cells); the power
+       check read 5.506 mW. Taken back
+   * - slice-17
+     - leaves sized within 0.20 ns of slew at ss in place of 0.18 (about
+       0.135 ns at the typical corner, against sign-off's 0.15), added
+       delay still 50 ps
+     - slice power 5.495 mW; sign-off setup +0.562 ns, hold +0.155 ns,
+       clock slew 125 ps (112 before), ``clocks`` and ``electrical`` pass
+   * - top-27
+     - on slice-17: ``test_mode`` left free in the layout's SDC with a
+       9.2 ns bound from ``core_rst_n`` to the slices' reset pins; the ECO
+       repairs slew and load again after each reroute
+     - ``test_mode``'s own launch into the AHB side missed the 12.5 ns
+       bound by 0.615 ns (flow's extraction); not a path that sign-off times
+   * - top-28
+     - ``test_mode``'s own launches not timed in the layout
+     - the reset's path to the slices fell from 9.29 to 2.98 ns; setup
+       +0.116 ns on the flow's extraction; ECO rounds rerouted 133, 8 and
+       3 nets
+   * - top-29
+     - slice views written on the slice sign-off run's extraction
+     - setup -0.076 ns on the flow's extraction, +0.059 ns at sign-off;
+       ``electrical``, ``slack`` and ``clocks`` pass
+   * - top-30
+     - setup repair in the ECO's first round on the extraction
+     - the repair reached +0.052 ns, but the rerouted nets left -0.157 ns.
+       Taken back
+   * - top-31
+     - the repair on global routes keeps 0.15 ns of setup
+     - global route +0.245 ns, routed +0.043 ns on the flow's extraction,
+       sign-off +0.220 ns and hold +0.099 ns; the top's own cells and the
+       SRAMs 62.79 mW, 84.77 mW with four slices at 5.495 mW; flat shift
+       timing at ss +3.909 ns. The candidate for the closing run
 
 The top's results move by several tenths of a nanosecond between runs
 whose only change is the slice's views, because timing-driven placement
 reads them. Judged on one run each, the settings above are not a sweep.
 
-Not done
---------
+Repair and correlation with sign-off
+------------------------------------
 
-The repair's buffers were not recovered after routing (the plan's
-``-recover_power`` step), and the hold margin of the top's slow timing
-model on ``in_lane`` was not worked on. Both stay open in the README.
+The layout's repair already sizes cells down for area in each setup
+repair, so a recovery pass after the tree found nothing to give back
+(slice-16). The setup target of the top's repair is set by how the flow's
+estimates correlate with sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route estimate
+     - Routed, flow's extraction
+     - Sign-off, ss
+   * - top-26
+     - +0.307
+     - +0.115
+     - +0.326
+   * - top-29
+     - +0.143
+     - -0.076
+     - +0.059
+   * - top-31
+     - +0.245
+     - +0.044
+     - +0.220
+
+Detailed routing takes 0.2 to 0.4 ns from the global route estimate, and
+sign-off reads 0.13 to 0.21 ns better than the flow's own extraction. The
+repair on global routes therefore keeps 0.15 ns of setup (top-31), and no
+setup repair runs on the routed top, since rerouting its changes cost more
+than it gained (top-30).
+
+Reset bypass in test mode
+-------------------------
+
+The slices' timing views time ``rst_n`` from the slice's own clock pin, so
+a bound from the ``core_rst_n`` port that ignores clock latency gives the
+top the slice's clock insertion (about 2.8 ns at ss) more than the flat
+path has. The layout held ``test_mode`` at 0 and never saw the path, which
+ran 9.29 ns in the top and 4.3 ns in the slice against 12.5 ns (top-26).
+The layout now leaves ``test_mode`` free and bounds the top's share at
+9.2 ns against the views, which took it to 2.98 ns (top-28).
+
+Timing views
+------------
+
+The slices' views were timed on the layout tool's extraction of the
+routed slice, while flat timing, the hand-off and sign-off read the
+sign-off run's. The two put different loads on the slice's clock tree
+(4 to 7% more capacitance on the clock nets of the ``in_lane`` hold path in
+the sign-off extraction), so the hold arcs at the lane pins came out 46 ps
+short at ss and 24 ps at ff, and the top's slow model was 48 ps optimistic
+on ``in_lane`` hold. Written on the sign-off extraction, the model differs
+by 2 ps at ss and 1 ps at ff on the closing run of cf02a14's layout, which
+is why the slice's sign-off now runs before its views and the top's
+layout. The reason the two extractions differ was not looked into.
