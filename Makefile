@@ -32,6 +32,11 @@ views: $(SRAM_LIB) $(SRAM_LEF)
 $(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py
 	python3 flow/common/sram_views.py $(VIEWS)
 
+# technology LEF of the top's layout, with the PDK's hole areas
+TECH_LEF := $(VIEWS)/sky130_fd_sc_hd.tlef
+$(TECH_LEF): flow/common/tech_lef.py
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/common/tech_lef.py $(VIEWS)
+
 # slice
 SLICE_SYNTH := $(BUILD)/synth/tc_slice
 SLICE := $(BUILD)/tc_slice

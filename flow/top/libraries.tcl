@@ -2,7 +2,13 @@ set platform $::env(PLATFORM_DIR)
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # cells, SRAM and slice
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
+# the layout reads a copy of the technology LEF with the PDK's hole areas;
+# the hand-off's clock run, which routes nothing, takes the platform's
+if {[info exists ::env(TECH_LEF)]} {
+  read_lef $::env(TECH_LEF)
+} else {
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+}
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
 read_lef $::env(SLICE_LEF)

@@ -40,10 +40,10 @@ TOP_ROUTE_SETUP_MARGIN ?= 0.15
 # the routed clock is balanced again when the top and the slices differ by
 # more than the finest delay step
 TOP_CLOCK_BALANCE_STEP ?= 0.1
-TOP_ENV = NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=$(TOP_FLOW_SDC) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
+TOP_ENV = NETLIST=$(TOP_SYNTH)/tc_top.v TOP_SDC=$(TOP_FLOW_SDC) TECH_LEF=$(TECH_LEF) SLICE_LEF=$(SLICE_VIEWS)/tc_slice.lef \
   SLICE_VIEWS=$(SLICE_VIEWS) SLICE_LIB=$(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) PLACE_DENSITY=$(TOP_FLOW_DENSITY) \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) CLOCK_BALANCE_STEP=$(TOP_CLOCK_BALANCE_STEP) ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) THREADS=$(THREADS)
-TOP_VIEW_FILES := $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SLICE_VIEWS)/tc_slice_ff_n40C_1v95.lib $(SRAM_LIB) $(SRAM_LEF)
+TOP_VIEW_FILES := $(TECH_LEF) $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib $(SLICE_VIEWS)/tc_slice_ff_n40C_1v95.lib $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: place-top cts-top route-top final-top gds-top check-floorplan-top check-floorplan-top-bad
 place-top: $(TOP)/5_place.def
