@@ -236,7 +236,34 @@ Sign-off figures of the closing run are in ``release.rst``.
      - global route +0.245 ns, routed +0.043 ns on the flow's extraction,
        sign-off +0.220 ns and hold +0.099 ns; the top's own cells and the
        SRAMs 62.79 mW, 84.77 mW with four slices at 5.495 mW; flat shift
-       timing at ss +3.909 ns. The candidate for the closing run
+       timing at ss +3.909 ns. The closing run of a8fd075 reproduced it,
+       with cell area 505,873 um² over its goal and one DRC miss (m4.7)
+   * - top-32
+     - as top-31, with 0.05 ns of setup kept on global routes
+     - 501,208 um², setup -0.168 ns on the flow's extraction
+   * - top-33
+     - as top-31, with a hold margin of 0.05 ns in place of 0.1
+     - global route setup -0.178 ns (a scan enable path in the bridge
+       stayed behind), 506,024 um²
+   * - top-34
+     - setup margin 0.05 ns and hold margin 0.05 ns
+     - 493,708 um², setup -0.188 ns on the flow's extraction
+   * - top-35
+     - as top-31, with ``test_mode`` held at 0 again, so that the reset
+       bypass is not timed
+     - 498,473 um², setup +0.234 ns on the flow's extraction: timing the
+       bypass costs about 7,400 um² of repair
+   * - top-36
+     - ``test_mode`` held at 0, and the bypass bounded in two parts: 3.0 ns
+       from the port to the multiplexer and 6.5 ns from the reset register
+       to the slices' pins
+     - 511,389 um²; the repair after the tree started 1.74 ns short on the
+       slices' reset pins. Taken back
+   * - top-37
+     - top-31 with the PDK's hole areas on met3 to met5 in the router's
+       technology LEF
+     - the met4 loop of top-31 is gone; timing and area as top-31. The
+       closing run
 
 The top's results move by several tenths of a nanosecond between runs
 whose only change is the slice's views, because timing-driven placement
