@@ -422,8 +422,10 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        first. It puts 0.36 of the slice's 0.39 mW within the measures'
        reach, so the concern was not confirmed, and the goals are the top
        at most 85.5 mW and the slice at most 5.50 mW.
-     - ``runs/power_recovery.rst``; sign-off's power check at both levels
-       in the closing run (``runs/release.rst``).
+     - ``runs/power_recovery.rst``; sign-off's power check in the closing
+       run of c06ee8b (``runs/release.rst``): the slice 5.495 mW
+       (slice-17) and the top 84.77 mW (top-37), both within their goals.
+       The top's cell area (505,873 um² against 500,000) stays open.
    * - DR-38
      - medium
      - The revision comes from ``designs/``, which is not locked. A

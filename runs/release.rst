@@ -18,39 +18,37 @@ Runs
    * - Run
      - Time
      - Result
-   * - ``make signoff`` in a clean clone of 812e884 with an empty
-       ``build/``, at 8 threads (slice-14, top-24)
-     - stopped
-     - the slice failed ``constrained`` (the spare gates' GATE pins timed as
-       unknown counted as unconstrained endpoints), its power goal and its
-       record; the top failed ``constrained``, ``antenna`` (one net at
-       exactly the limit) and ``record``, and met its power and area goals
-       (85.25 mW, 495,693 um²). Stopped after the top's sign-off
-   * - ``make signoff`` in a clean clone of cf02a14 at 8 threads (slice-14,
-       top-26); the top's record row and the level check's pending row of
-       bf5da82 were pulled into the clone before sign-off read them, and
-       neither is a build input
-     - 34.5 min
-     - ``tc_slice`` SIGNOFF OPEN (28 checks pass, power goal 5.509 mW open);
-       ``tc_top`` SIGNOFF FAIL on ``electrical`` (one net), ``levels`` open,
-       power 85.25 mW and cell area 495,762 um² within their goals; spare
-       groups and spare timing pass with their bad inputs; scan flush
-       passes; flat timing fails in shift mode at ss (reset bypass, -0.443
-       ns); the hand-off is written and its clock view passes; the model
-       comparison fails on ``in_lane`` setup (70 ps). ``signoff: failed:
-       tc_top targets handoff``
-   * - ``make clock-targets`` and ``make layout-targets`` in the same clone,
-       which ``make signoff`` had skipped after flat timing failed
-     - 2 min
-     - insertion 5.632 ns, core skew 0.515 ns, tap spread 0.031 ns, hold
-       buffers 2.02% of the top; density 49.95%, plain channels 29.90 um;
-       both pass
-   * - ``.ci/run`` in a clean clone of fd2dda0 with an empty HOME
-     - 10.1 min
-     - passed; the later commits change records, documents and pending rows only
+   * - ``make signoff`` in a clean clone of c06ee8b with an empty
+       ``build/``, at 8 threads (slice-17, top-37)
+     - 32.9 min
+     - ``tc_slice`` SIGNOFF PASS (29 checks, power 5.495 mW); ``tc_top``
+       SIGNOFF OPEN (30 checks pass, power 84.77 mW within its goal, cell
+       area 505,873 um² over its goal of 500,000, pending); spare groups
+       and spare timing pass and fail on their bad inputs; scan flush
+       passes at both levels; flat timing, clock targets and layout
+       targets pass; the hand-off is written, its clock view passes and
+       the model comparison passes and fails on its edited model.
+       ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
+     - 6.1 min
+     - SIGNOFF PASS, 29 checks
+   * - ``.ci/run`` in a clean clone of c06ee8b with an empty HOME
+     - 10.2 min
+     - passed
    * - ``signoff lock``
      - seconds
      - LOCK PASS
+   * - earlier closing runs: cf02a14 (slice-14, top-26) and a8fd075
+       (slice-17, top-31)
+     - 34.5 and 33 min
+     - cf02a14: slice open on power (5.509 mW), top failed on one net's
+       slew and load, flat shift timing 0.443 ns short on the reset
+       bypass, model comparison 70 ps on ``in_lane`` setup. a8fd075: slice
+       SIGNOFF PASS, top failed on one met4 hole (m4.7), on its area
+       (505,870 um²) and on its record
+
+``signoff run --release`` was not run on ``tc_top``, which is not signed
+off.
 
 Release 1.2 against 2.0
 -----------------------
@@ -61,78 +59,99 @@ Release 1.2 against 2.0
 
    * - Figure
      - Release 1.2 (eco-4, slice-10)
-     - Release 2.0 (top-26, slice-14)
+     - Release 2.0 (top-37, slice-17)
    * - power, top and slice
      - 88.55 and 5.780 mW
-     - 85.25 and 5.509 mW
+     - 84.77 and 5.495 mW
    * - top cell area
      - 517,656 um²
-     - 495,762 um²
+     - 505,873 um²
    * - setup, top and slice (sign-off)
      - +0.460, +0.452 ns
-     - +0.326, +0.627 ns
+     - +0.220, +0.562 ns
    * - hold, top and slice (sign-off)
      - +0.099, +0.169 ns
-     - +0.104, +0.157 ns
+     - +0.099, +0.155 ns
+   * - flat setup at ss, func and shift
+     - +0.452 ns (func)
+     - +0.219 and +4.157 ns
    * - flat hold, ff
      - +0.093 ns
-     - +0.103 ns
+     - +0.080 ns
    * - insertion, core skew, tap spread
      - 5.399, 0.437, 0.029 ns
-     - 5.632, 0.515, 0.031 ns
+     - 5.428, 0.483, 0.031 ns
+   * - timing models, worst ``in_lane`` difference
+     - within 50 ps
+     - 1 ps
    * - IR drop, top and slice
      - 0.18%, 0.005%
      - 0.18%, 0.008%
 
 Power by category, from sign-off's per-instance power of each run
-(``scripts/power_split.py``; release 1.2's slice is release 1.1's):
+(``scripts/power_split.py``; release 1.2's slice is release 1.1's, and
+top-26 and slice-14 are the closing run of cf02a14):
 
 .. list-table::
    :header-rows: 1
 
    * - Category
      - Top 1.2 mW
-     - Top 2.0 mW
+     - Top-26 mW
+     - Top-37 mW
      - Slice 1.2 mW
-     - Slice 2.0 mW
+     - Slice-14 mW
+     - Slice-17 mW
    * - spare cells
      - 0.486
      - 0.109
+     - 0.109
      - 0.156
+     - 0.035
      - 0.035
    * - clock leaves that reach spare pins
      - 1.489 (59)
-     - 1.758 (77, shared with registers)
+     - 1.758 (77)
+     - 1.900 (81)
      - 0.220 (22)
      - 0.160 (12)
+     - 0.159 (12)
    * - clock tree, other
      - 11.723
      - 9.483
+     - 8.687
      - 1.919
      - 1.837
+     - 1.826
    * - repair's cells
      - 3.634
      - 3.800
+     - 3.871
      - 0.184
      - 0.180
+     - 0.181
    * - rest
      - 28.105
      - 28.063
+     - 28.225
      - 3.302
      - 3.296
+     - 3.294
    * - own cells in all (the top's with the SRAMs' Liberty power)
      - 45.437
      - 43.213
+     - 42.793
      - 5.780
      - 5.509
+     - 5.495
 
 Not run
 -------
 
-``signoff run --release`` was not run, since neither level passes.
 Simulation of the final netlists with back-annotated delays, any timing of
-the SRAM beyond its typical view, a recovery of the repair's buffers after
-routing and work on the timing models' ``in_lane`` margin were not run.
+the SRAM beyond its typical view, and a recovery of the repair's buffers
+after routing were not run. ``signoff run --release`` was not run on the
+top.
 
 Release 1.2.1
 =============

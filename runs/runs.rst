@@ -284,6 +284,24 @@ router's own count.
      - not read
      - 0
      - 4.287 mm², 495,762 um², 85.25 mW
+   * - slice-16, slice-17, top-27 to top-36
+     - release 2.0 layout runs after the closing run of cf02a14
+       (``power_recovery.rst``)
+     - +0.220 at sign-off (top-31)
+     - 0
+     - +0.099 (top-31)
+     - not read
+     - 0
+     - 493,708 to 511,389 um²
+   * - slice-17, top-37
+     - ``make signoff`` from a clean clone of c06ee8b: ``tc_slice``
+       SIGNOFF PASS, ``tc_top`` SIGNOFF OPEN (cell area goal)
+     - +0.220
+     - 0
+     - +0.099
+     - not read
+     - 0
+     - 4.287 mm², 505,873 um², 84.77 mW
 
 Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
