@@ -21,6 +21,17 @@ set_max_transition 0.18 -clock_path [all_clocks]
 source [file join [file dirname [info script]] tc_top.drivers.sdc]
 source [file join [file dirname [info script]] tc_top.ports.sdc]
 
+# scan_en reaches the registers of both clocks. The layout counts its budget
+# from the mean arrival of the clock of the register that it reaches, as
+# scan_in[8]'s is for the hclk chain. Counted from core_clk's alone, the
+# crossing bound of tc_top.ports.sdc takes the core tree's latency, which the
+# port's delay carries, off the hclk registers' share and leaves them 1.4 ns.
+# Sign-off holds scan_en constant in both modes and does not time it.
+set_input_delay {*}$ahb_outside -max 5.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb_outside -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 source [file join [file dirname [info script]] tc_top.spares.sdc]
 
 # In test mode the core reset reaches the slices' registers through the
