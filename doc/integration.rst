@@ -450,6 +450,14 @@ to the clear of the core half's synchronizer is bounded to one ``hclk``
 period (25 ns). The bridge's paths between the clocks are bounded to one
 core period (12.5 ns) inside the block and ask nothing of the chip.
 
+``scan_en`` drives registers of both clocks. Sign-off holds it constant in
+each mode and does not time it. The top's layout times it, so that it gets
+its buffer tree, against the mean arrival of the clock of each register that
+it reaches, with the budget above for ``core_clk`` registers and the same
+5.0 ns for ``hclk`` registers, as ``scan_in[8]`` has. Counted from
+``core_clk`` alone, the crossing bound would take the core tree's latency,
+which the port's delay carries, off the ``hclk`` registers' share.
+
 Flat timing across both levels, on the sign-off parasitics of both, meets
 every budget in both modes: the worst setup slack is +0.452 ns at
 ss_100C_1v60, inside a slice, and the worst hold slack +0.093 ns at

@@ -263,7 +263,40 @@ Sign-off figures of the closing run are in ``release.rst``.
      - top-31 with the PDK's hole areas on met3 to met5 in the router's
        technology LEF
      - the met4 loop of top-31 is gone; timing and area as top-31. The
-       closing run
+       closing run of c06ee8b
+   * - top-38
+     - top-37 with the repair after the tree and on global routes held to
+       the steps that change a few cells at a time, since the repair's
+       own report says that its sizing of all cells together changes
+       mostly cells on paths that met (5,459 cells resized after the tree
+       for 25 failing ends on top-37, 6,961 on global routes for 159)
+     - after the tree 66 cells resized and setup +0.221 ns; on global
+       routes the repair stopped 0.152 ns short on ``scan_en`` paths into
+       the bridge's ``hclk`` registers, routed -0.411 ns on the flow's
+       extraction; about 488,100 um². Taken back
+   * - top-39
+     - top-38 with ``scan_en`` timed into the ``hclk`` registers against
+       ``hclk``'s mean arrival: the crossing bound from ``core_clk`` had
+       left those paths 1.4 ns after the core tree's latency, which the
+       port's delay carries (``doc/integration.rst``, Port budgets)
+     - global route -0.004 ns, routed -0.289 ns on the flow's extraction,
+       about 483,500 um²; the worst paths run from
+       ``u_packer.pack_count[0]``, whose clock comes 0.5 ns after that of
+       the ``fold_low`` registers it reaches, and the few-cell repair
+       stopped where a step cost more area than its gain was worth. Taken
+       back
+   * - top-40
+     - top-37 with ``scan_en`` timed as in top-39, and the repair as
+       before
+     - after the tree +0.473 ns, global route +0.158 ns, routed +0.107 ns
+       on the flow's extraction; 495,602 um² by the layout's placement
+       report, 1,223 hold buffers on global routes against 1,556; sign-off's
+       slack, electrical, clocks and power checks (``--only``) pass with
+       setup +0.262 ns, hold +0.096 ns and 84.735 mW. The candidate
+   * - top-41
+     - top-40 with the few-cell repair after the tree only
+     - global route +0.199 ns, routed -0.127 ns on the flow's extraction,
+       about 501,200 um². Taken back
 
 The top's results move by several tenths of a nanosecond between runs
 whose only change is the slice's views, because timing-driven placement
@@ -296,8 +329,12 @@ estimates correlate with sign-off:
      - +0.245
      - +0.044
      - +0.220
+   * - top-40
+     - +0.158
+     - +0.107
+     - +0.262
 
-Detailed routing takes 0.2 to 0.4 ns from the global route estimate, and
+Detailed routing takes 0.05 to 0.4 ns from the global route estimate, and
 sign-off reads 0.13 to 0.21 ns better than the flow's own extraction. The
 repair on global routes therefore keeps 0.15 ns of setup (top-31), and no
 setup repair runs on the routed top, since rerouting its changes cost more
