@@ -423,9 +423,11 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        reach, so the concern was not confirmed, and the goals are the top
        at most 85.5 mW and the slice at most 5.50 mW.
      - ``runs/power_recovery.rst``; sign-off's power check in the closing
-       run of c06ee8b (``runs/release.rst``): the slice 5.495 mW
-       (slice-17) and the top 84.77 mW (top-37), both within their goals.
-       The top's cell area (505,873 um² against 500,000) stays open.
+       run of adb16e7 (``runs/release.rst``): the slice 5.495 mW
+       (slice-17) and the top 84.73 mW (top-40), both within their goals,
+       and the top's cell area 495,602 um² within its goal of 500,000
+       (505,873 um² on top-37, before the layout timed ``scan_en`` into the
+       ``hclk`` registers against ``hclk``).
    * - DR-38
      - medium
      - The revision comes from ``designs/``, which is not locked. A

@@ -435,7 +435,7 @@ edge) and 162.1 um in the slice (a port buffer at the core's edge).
 .. figure:: tc_top_spares.png
    :width: 100%
 
-   The routed top (top-37) with each spare group marked by a red square,
+   The routed top (top-40) with each spare group marked by a red square,
    over the standard cells' area by 4 um pixel, from
    ``make picture-spares-top``.
 
@@ -481,7 +481,7 @@ by more than 0.1 ns, and chooses its cells on estimates aimed at the
 extracted offset. ``clock_taps.txt`` in the build's reports gives the taps
 and arrivals of the routed tree from the final extraction.
 
-In top-37 the taps stand at the slices' clock pins as follows, with their
+In top-40 the taps stand at the slices' clock pins as follows, with their
 late arrival at ss_100C_1v60 on sign-off parasitics flat across both
 levels:
 
@@ -495,26 +495,26 @@ levels:
    * - u_slice0
      - 363.86
      - 368.56
-     - 2.628
+     - 2.695
    * - u_slice1
      - 363.86
      - 1,377.68
-     - 2.628
+     - 2.696
    * - u_slice2
      - 1,021.20
      - 1,377.68
-     - 2.627
+     - 2.710
    * - u_slice3
      - 1,021.20
      - 368.56
-     - 2.657
+     - 2.708
 
 .. figure:: tc_top_clock.png
    :width: 100%
 
-   The routed top (top-37): the clock nets over the placement density of the
+   The routed top (top-40): the clock nets over the placement density of the
    standard cells, from ``make picture-clock-top``.
 
-The flops of both levels, the spare flops among them, are clocked at 4.945
-to 5.428 ns and the SRAM clock pins at 4.879 to 5.144 ns, so the insertion
-is 5.428 ns and the core skew 0.483 ns (``make clock-targets``, top-37).
+The flops of both levels, the spare flops among them, are clocked at 5.016
+to 5.519 ns and the SRAM clock pins at 5.038 to 5.214 ns, so the insertion
+is 5.519 ns and the core skew 0.503 ns (``make clock-targets``, top-40).

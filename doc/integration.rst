@@ -67,23 +67,25 @@ listed in ``power_sources.toml`` of the top's layout build). Static IR drop
 is shared out between the levels: 2% of the supply for the top and 1% for
 the slice, inside the specification's 3% a rail. At the workload's power,
 with each SRAM taken as 5 mW, the measured drops are 0.18% at the top
-(3.22 mV) and 0.005% inside the slice (runs eco-3 and slice-9). The block
-takes 88.6 mW at the typical corner on the workload (eco-3), of which
-about 4.3 mW are the spare cells' clock sinks and the tree that reaches
-them.
+(3.19 mV) and 0.008% inside the slice (runs top-40 and slice-17, release
+2.0). The block takes 84.73 mW at the typical corner on the workload
+(top-40), of which the spare cells themselves take 0.11 mW at the top and
+0.035 mW in each slice; their flops stand behind their groups' gates and
+do not toggle.
 
 Clock
 -----
 
 ``core_clk`` enters at the southwest corner and is taken as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``. The block's own tree brings it to every flop
-and macro clock pin within 5.399 ns at ss_100C_1v60 with the late derate,
-and the core flops lie within 0.437 ns of each other. The four taps of the
-H-tree, one at each slice's clock pin, arrive within 0.029 ns of each other
-(``make clock-targets``, eco-3; 5.397 and 0.434 ns in release 1.1). The tap positions and arrivals, and the
-scripts that build and balance the tree, are part of the hand-off.
-``hclk`` enters on the south edge and reaches its 71 flops in about 1.6 ns
-at ss_100C_1v60 (the tree's own estimate, top-18).
+and macro clock pin within 5.519 ns at ss_100C_1v60 with the late derate,
+and the core flops lie within 0.503 ns of each other. The four taps of the
+H-tree, one at each slice's clock pin, arrive within 0.015 ns of each other
+(``make clock-targets``, top-40; 5.399, 0.437 and 0.029 ns in release 1.2).
+The tap positions and arrivals, and the scripts that build and balance the
+tree, are part of the hand-off. ``hclk`` enters on the south edge and
+reaches its flops at a mean of 1.29 ns at ss_100C_1v60 (sign-off's clock
+figures, top-40).
 
 Hand-off views
 --------------
@@ -143,13 +145,13 @@ output) are written without it, so the chip's own derate applies to them.
 ``make model-check`` compares the models with flat timing of the routed
 design at ss_100C_1v60 and ff_n40C_1v95, at zero input slew and no load
 beyond the pin's own, and fails where a port group's worst bit differs by
-more than 50 ps. On release 1.2 (eco-3) every group of the top's own
-ports agrees within 8 ps. ``in_lane`` reaches into the slices through the
-slice's view, and its worst hold requirement in the model is 49.6 ps
-smaller than in flat timing at ss_100C_1v60 (29 ps at ff_n40C_1v95), inside
-the bound by 0.4 ps (49.9 ps in release 1.1). On release 1.0 it was 53 ps, and the check failed
-there (``runs/handoff_1_1.rst``). The chip should keep 50 ps of its own
-margin on ``in_lane`` hold when it times the block from the models.
+more than 50 ps. On release 2.0 (top-40) every group of the top's own
+ports agrees within 9 ps, and ``in_lane``, which reaches into the slices
+through the slice's view, within 1 ps at both corners, since the slice's
+views are now timed on the slice sign-off run's extraction. On release 1.2
+(eco-3) the model's worst ``in_lane`` hold requirement was 49.6 ps smaller
+than in flat timing at ss_100C_1v60, inside the bound by 0.4 ps, and on
+release 1.0 53 ps, where the check failed (``runs/handoff_1_1.rst``).
 
 Clock view
 ----------
@@ -459,10 +461,10 @@ it reaches, with the budget above for ``core_clk`` registers and the same
 which the port's delay carries, off the ``hclk`` registers' share.
 
 Flat timing across both levels, on the sign-off parasitics of both, meets
-every budget in both modes: the worst setup slack is +0.452 ns at
-ss_100C_1v60, inside a slice, and the worst hold slack +0.093 ns at
-ff_n40C_1v95, on a path from ``scan_in[5]`` to the first flop of its chain
-(run eco-3, as in release 1.1's top-18).
+every budget in both modes: the worst setup slack is +0.259 ns at
+ss_100C_1v60, in the top's merge, and the worst hold slack +0.096 ns at
+ff_n40C_1v95, from ``hwdata[1]`` to the bridge's data register (run
+top-40, release 2.0).
 
 AHB slave
 ---------

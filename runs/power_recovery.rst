@@ -278,7 +278,7 @@ Sign-off figures of the closing run are in ``release.rst``.
      - top-38 with ``scan_en`` timed into the ``hclk`` registers against
        ``hclk``'s mean arrival: the crossing bound from ``core_clk`` had
        left those paths 1.4 ns after the core tree's latency, which the
-       port's delay carries (``doc/integration.rst``, Port budgets)
+       port's delay carries (integration notes, Port budgets)
      - global route -0.004 ns, routed -0.289 ns on the flow's extraction,
        about 483,500 um²; the worst paths run from
        ``u_packer.pack_count[0]``, whose clock comes 0.5 ns after that of
@@ -292,7 +292,8 @@ Sign-off figures of the closing run are in ``release.rst``.
        on the flow's extraction; 495,602 um² by the layout's placement
        report, 1,223 hold buffers on global routes against 1,556; sign-off's
        slack, electrical, clocks and power checks (``--only``) pass with
-       setup +0.262 ns, hold +0.096 ns and 84.735 mW. The candidate
+       setup +0.262 ns, hold +0.096 ns and 84.735 mW. The closing run of
+       adb16e7 (``release.rst``)
    * - top-41
      - top-40 with the few-cell repair after the tree only
      - global route +0.199 ns, routed -0.127 ns on the flow's extraction,

@@ -18,37 +18,43 @@ Runs
    * - Run
      - Time
      - Result
-   * - ``make signoff`` in a clean clone of c06ee8b with an empty
-       ``build/``, at 8 threads (slice-17, top-37)
-     - 32.9 min
+   * - ``make signoff`` in a clean clone of adb16e7 with an empty
+       ``build/`` and HOME, at 8 threads (slice-17, top-40)
+     - 37.5 min, beside ``.ci/run``
      - ``tc_slice`` SIGNOFF PASS (29 checks, power 5.495 mW); ``tc_top``
-       SIGNOFF OPEN (30 checks pass, power 84.77 mW within its goal, cell
-       area 505,873 um² over its goal of 500,000, pending); spare groups
-       and spare timing pass and fail on their bad inputs; scan flush
-       passes at both levels; flat timing, clock targets and layout
-       targets pass; the hand-off is written, its clock view passes and
-       the model comparison passes and fails on its edited model.
-       ``signoff: every level and script passed``
+       SIGNOFF PASS (31 checks, power 84.73 mW and cell area 495,602 um²
+       within their goals); spare groups and spare timing pass and fail
+       on their bad inputs; scan flush passes at both levels; flat timing,
+       clock targets and layout targets pass; the hand-off is written, its
+       clock view passes and the model comparison passes and fails on its
+       edited model. ``signoff: every level and script passed``. Every
+       sign-off figure of the top equals that of top-40's record run
    * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
-     - 6.1 min
+     - 9.5 min, beside the top's
      - SIGNOFF PASS, 29 checks
-   * - ``.ci/run`` in a clean clone of c06ee8b with an empty HOME
-     - 10.2 min
+   * - ``signoff run signoff/tc_top.toml --release`` in the same clone
+     - 22.6 min
+     - SIGNOFF PASS, 31 checks
+   * - ``.ci/run`` in a clean clone of adb16e7 with an empty HOME
+     - 11.8 min, beside ``make signoff``
      - passed
-   * - ``signoff lock``
+   * - ``signoff lock`` on adb16e7
      - seconds
      - LOCK PASS
-   * - earlier closing runs: cf02a14 (slice-14, top-26) and a8fd075
-       (slice-17, top-31)
-     - 34.5 and 33 min
+   * - earlier closing runs: cf02a14 (slice-14, top-26), a8fd075
+       (slice-17, top-31) and c06ee8b (slice-17, top-37)
+     - 34.5, 33 and 32.9 min
      - cf02a14: slice open on power (5.509 mW), top failed on one net's
        slew and load, flat shift timing 0.443 ns short on the reset
        bypass, model comparison 70 ps on ``in_lane`` setup. a8fd075: slice
        SIGNOFF PASS, top failed on one met4 hole (m4.7), on its area
-       (505,870 um²) and on its record
+       (505,870 um²) and on its record. c06ee8b: slice SIGNOFF PASS and
+       ``--release`` PASS, top SIGNOFF OPEN on its cell area goal alone
+       (505,873 um²), every own script passing; tagged ``v2.0-rc1``
 
-``signoff run --release`` was not run on ``tc_top``, which is not signed
-off.
+The tag ``v2.0`` stood on the documents of c06ee8b's run (bddb844) while
+the top was open; it now names the documents of adb16e7's run, and
+bddb844 keeps the tag ``v2.0-rc1``.
 
 Release 1.2 against 2.0
 -----------------------
@@ -59,28 +65,28 @@ Release 1.2 against 2.0
 
    * - Figure
      - Release 1.2 (eco-4, slice-10)
-     - Release 2.0 (top-37, slice-17)
+     - Release 2.0 (top-40, slice-17)
    * - power, top and slice
      - 88.55 and 5.780 mW
-     - 84.77 and 5.495 mW
+     - 84.73 and 5.495 mW
    * - top cell area
      - 517,656 um²
-     - 505,873 um²
+     - 495,602 um²
    * - setup, top and slice (sign-off)
      - +0.460, +0.452 ns
-     - +0.220, +0.562 ns
+     - +0.262, +0.562 ns
    * - hold, top and slice (sign-off)
      - +0.099, +0.169 ns
-     - +0.099, +0.155 ns
+     - +0.096, +0.155 ns
    * - flat setup at ss, func and shift
      - +0.452 ns (func)
-     - +0.219 and +4.157 ns
+     - +0.259 and +3.219 ns
    * - flat hold, ff
      - +0.093 ns
-     - +0.080 ns
+     - +0.096 ns
    * - insertion, core skew, tap spread
      - 5.399, 0.437, 0.029 ns
-     - 5.428, 0.483, 0.031 ns
+     - 5.519, 0.503, 0.015 ns
    * - timing models, worst ``in_lane`` difference
      - within 50 ps
      - 1 ps
@@ -89,8 +95,9 @@ Release 1.2 against 2.0
      - 0.18%, 0.008%
 
 Power by category, from sign-off's per-instance power of each run
-(``scripts/power_split.py``; release 1.2's slice is release 1.1's, and
-top-26 and slice-14 are the closing run of cf02a14):
+(``scripts/power_split.py``; release 1.2's slice is release 1.1's,
+top-26 and slice-14 are the closing run of cf02a14, top-37 that of c06ee8b
+and top-40 the release's):
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +106,13 @@ top-26 and slice-14 are the closing run of cf02a14):
      - Top 1.2 mW
      - Top-26 mW
      - Top-37 mW
+     - Top-40 mW
      - Slice 1.2 mW
      - Slice-14 mW
      - Slice-17 mW
    * - spare cells
      - 0.486
+     - 0.109
      - 0.109
      - 0.109
      - 0.156
@@ -113,6 +122,7 @@ top-26 and slice-14 are the closing run of cf02a14):
      - 1.489 (59)
      - 1.758 (77)
      - 1.900 (81)
+     - 1.722 (84)
      - 0.220 (22)
      - 0.160 (12)
      - 0.159 (12)
@@ -120,6 +130,7 @@ top-26 and slice-14 are the closing run of cf02a14):
      - 11.723
      - 9.483
      - 8.687
+     - 8.944
      - 1.919
      - 1.837
      - 1.826
@@ -127,6 +138,7 @@ top-26 and slice-14 are the closing run of cf02a14):
      - 3.634
      - 3.800
      - 3.871
+     - 3.915
      - 0.184
      - 0.180
      - 0.181
@@ -134,6 +146,7 @@ top-26 and slice-14 are the closing run of cf02a14):
      - 28.105
      - 28.063
      - 28.225
+     - 28.066
      - 3.302
      - 3.296
      - 3.294
@@ -141,6 +154,7 @@ top-26 and slice-14 are the closing run of cf02a14):
      - 45.437
      - 43.213
      - 42.793
+     - 42.754
      - 5.780
      - 5.509
      - 5.495
@@ -150,8 +164,7 @@ Not run
 
 Simulation of the final netlists with back-annotated delays, any timing of
 the SRAM beyond its typical view, and a recovery of the repair's buffers
-after routing were not run. ``signoff run --release`` was not run on the
-top.
+after routing were not run.
 
 Release 1.2.1
 =============

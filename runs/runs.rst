@@ -302,6 +302,25 @@ router's own count.
      - not read
      - 0
      - 4.287 mm², 505,873 um², 84.77 mW
+   * - top-38 to top-41
+     - release 2.0 layout runs after the closing run of c06ee8b
+       (``power_recovery.rst``)
+     - -0.411 to +0.107 on the flow's extraction; +0.262 at sign-off
+       (top-40)
+     - not read
+     - +0.096 (top-40)
+     - not read
+     - 0
+     - about 483,500 to 501,200 um²
+   * - slice-17, top-40
+     - ``make signoff`` from a clean clone of adb16e7: ``tc_slice`` and
+       ``tc_top`` SIGNOFF PASS with their goals
+     - +0.262
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 4.287 mm², 495,602 um², 84.73 mW
 
 Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
