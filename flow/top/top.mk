@@ -85,6 +85,12 @@ $(eval $(call digest_rule,final-top,flow/top/final.tcl flow/top/clock_balance.tc
 $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.ss_100C_1v60.spef &: $(TOP)/8_eco.odb $(call digest,final-top)
 	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
 
+# what power recovery could still give back on the routed top, reported
+# and not written back
+.PHONY: recover-probe-top
+recover-probe-top: $(TOP)/9_final.def
+	$(call layout,flow/top/recover_probe.tcl,$(TOP),recover_probe,$(TOP_ENV))
+
 # GDS of the top with the slice's and the SRAM's layouts
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 $(TOP)/tc_top.gds: $(TOP)/9_final.def $(SLICE)/tc_slice.gds flow/common/stream_gds.py
