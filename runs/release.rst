@@ -162,9 +162,10 @@ and top-40 the release's):
 Not run
 -------
 
-Simulation of the final netlists with back-annotated delays, any timing of
-the SRAM beyond its typical view, and a recovery of the repair's buffers
-after routing were not run.
+Simulation of the final netlists with back-annotated delays and any timing
+of the SRAM beyond its typical view were not run. A recovery of the
+repair's cells on the routed top was run as a probe only (``make
+recover-probe-top`` on top-40) and changed no cell.
 
 Release 1.2.1
 =============
