@@ -311,7 +311,8 @@ repair, so a recovery pass after the tree found nothing to give back
 (slice-16). On the routed top of the release, recovery with every cell
 free and setup and hold kept at zero on the flow's own extraction changed
 no cell either (``make recover-probe-top`` on top-40: setup +0.107 ns,
-hold +0.088 ns and 494,911 um² before and after; the probe writes
+hold +0.088 ns and 494,911 um² by its own count, which leaves the
+antenna diodes out, before and after; the probe writes
 nothing back). The setup target of the top's repair is set by how the flow's
 estimates correlate with sign-off:
 
