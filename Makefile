@@ -333,6 +333,18 @@ spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	grep "^FAIL spare timing, ff_n40C_1v95, func" $(SPARES)/bad/early_leaf.log
 	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/early_leaf.log
 
+# the layout tool's extraction of the routed slice against sign-off's, and
+# OpenROAD's extraction of the same DEF with sign-off's rules and cuts
+.PHONY: extraction-compare-slice
+extraction-compare-slice: $(SLICE)/9_final.def
+	mkdir -p $(BUILD)/extraction_compare
+	COMPARE_LEFS="$(CELL_LEFS)" COMPARE_DEF=$(SLICE)/9_final.def COMPARE_SPEF=$(BUILD)/extraction_compare/tc_slice_ss_100C_1v60.spef \
+	  COMPARE_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	  openroad -no_init -exit scripts/extraction_compare.tcl > $(BUILD)/extraction_compare/extract.log 2>&1
+	python3 scripts/spef_compare.py --label sign-off --spef $(SLICE_SIGNOFF_RUN)/parasitics/ss_100C_1v60.spef \
+	  --label layout --spef $(SLICE)/9_final.ss_100C_1v60.spef \
+	  --label openroad --spef $(BUILD)/extraction_compare/tc_slice_ss_100C_1v60.spef | tee $(BUILD)/extraction_compare/compare.txt
+
 # Every level to GDS and the sign-off runs, then the project's own scripts.
 # Every step runs, and the target fails at the end if any of them failed.
 # The layout repeats exactly only at one thread count, which is pinned here.
