@@ -369,4 +369,8 @@ short at ss and 24 ps at ff, and the top's slow model was 48 ps optimistic
 on ``in_lane`` hold. Written on the sign-off extraction, the model differs
 by 2 ps at ss and 1 ps at ff on the closing run of cf02a14's layout, which
 is why the slice's sign-off now runs before its views and the top's
-layout. The reason the two extractions differ was not looked into.
+layout. The difference lies in the extractors: on slice-17 the layout's
+extraction holds 11% more capacitance in all than sign-off's and 0.86 to
+1.40 times as much by clock net, while OpenROAD's extraction of the
+layout's own DEF with sign-off's rules and cut resistances equals
+sign-off's net by net (``make extraction-compare-slice``).
