@@ -38,6 +38,10 @@ Runs
    * - ``.ci/run`` in a clean clone of adb16e7 with an empty HOME
      - 11.8 min, beside ``make signoff``
      - passed
+   * - ``.ci/run`` in clean clones of eaaa309 (the tag) and 62a6792 (the
+       recovery probe and the extraction comparison added), empty HOME
+     - 11.0 and 11.4 min
+     - passed
    * - ``signoff lock`` on adb16e7
      - seconds
      - LOCK PASS
