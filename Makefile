@@ -140,7 +140,7 @@ check-coverage:
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
 
-check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-mutants check-flow check-early-top
+check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -189,8 +189,14 @@ $(SIM)/files.f: FORCE
 
 sim-bench: $(foreach run,$(SIM_RUNS),$(SIM)/$(run).log)
 
+# The bench's runs carry a checker on each test_mode multiplexer, which fails
+# a run where test_mode changes the multiplexer's output
+# (tests/checks/tc_bypass_check.sv).
+BYPASS_CHECKS := tests/checks/tc_bypass_check.sv tests/checks/tc_bypass_binds.sv
+
 $(SIM)/%.log: $(SIM)/files.f FORCE
-	$(call simulate,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_$*) +revision=$(RTL_REVISION) +period_ns=12.5,$@)
+	$(call simulate,$(SIM)/files.f $(BYPASS_CHECKS) tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_$*) +revision=$(RTL_REVISION) +period_ns=12.5,$@)
+	grep -c '^test_mode check: ' $@ | grep -qx 3 || { echo "$@: the test_mode checkers did not report"; exit 1; }
 
 four-state: $(SIM)/files.f
 	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
@@ -200,6 +206,13 @@ four-state: $(SIM)/files.f
 # malformed one. The relock run is the shortest that reaches orbit_error.
 REVISION_BAD := $(SIM)/revision_bad
 REVISION_BAD_RUN := +test=relock +case=lock +period_ns=12.5
+# The test_mode checker must fail a run in which test_mode rises while the
+# core reset's synchronizer still holds the reset tree's root low.
+.PHONY: check-test-mode-bad
+check-test-mode-bad: $(SIM)/files.f
+	mkdir -p $(SIM)/test_mode_bad
+	$(call simulate_failing,$(SIM)/files.f $(BYPASS_CHECKS) tests/checks/test_mode_bad_tb.sv,test_mode_bad_tb,1,,$(SIM)/test_mode_bad/run.log,while the inputs of tc_core_reset rst_n differ)
+
 .PHONY: check-revision-bad
 check-revision-bad: $(SIM)/files.f
 	mkdir -p $(REVISION_BAD)

@@ -334,6 +334,18 @@ drives the core's flops and ``hresetn`` the core half of the bridge
 directly. Both resets must therefore be held high during shift, as the scan
 flush (``make scan-flush-top``) holds them.
 
+``test_mode`` is static. Change it only where each of its three
+multiplexers has equal inputs, so that the change launches nothing:
+``core_rst_n`` against the core reset tree's registered root, ``core_rst_n``
+against the AHB half's synchronized copy of the core half's armed flag, and
+``hresetn`` against its synchronized copy in ``core_clk``. All three agree
+with both resets asserted, and again once both resets have been released
+and the bridge has armed, which a first register access that completes
+shows. The layout does not time paths that start at ``test_mode``, and
+sign-off holds it constant in each mode. The bench's runs carry a checker
+on each multiplexer that fails a run breaking this rule
+(``tests/checks/``).
+
 In test mode ``core_rst_n`` reaches every core register within 12.5 ns at
 ss, which only flat timing judges across both levels: the slice's timing
 view counts its ``rst_n`` pin from the slice's own clock, so a bound that
