@@ -6,7 +6,42 @@ function in ``rtl/`` and layout revision 0x02. Its layout keeps release
 1.1's spare groups, clocks each group's flops through the group's own gate
 and takes back the power and area that the spares cost
 (``power_recovery.rst``). Releases 1.1 and 1.2 are rebuilt from tag
-``v1.2.1``.
+``v1.2.1`` (commit 34f7307).
+
+Tags
+----
+
+Each release tag and the commit that it stands on. A tag stands on the
+last commit of the release's documents, after the commit that its closing
+run built. The tags of releases 1.0 to 1.2.1 were found missing from the
+repository on 2026-12-25 and were set again on the commits that these
+records name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22
+
+   * - Tag
+     - Commit
+     - Built from
+   * - ``v2.0``
+     - eaaa309
+     - adb16e7
+   * - ``v2.0-rc1``
+     - bddb844
+     - c06ee8b
+   * - ``v1.2.1``
+     - 34f7307
+     - 34f7307
+   * - ``v1.2``
+     - dcf210d
+     - 864cd8f
+   * - ``v1.1``
+     - 2546581
+     - 140ee21
+   * - ``v1.0``
+     - 2c5e17a
+     - 27e5401
 
 Runs
 ----
