@@ -258,9 +258,11 @@ A metal-only change is made on the routed database of the release:
    mutants run on the patched copy, and its synthesis is the reference of
    the equivalence check.
 #. The new logic is mapped by hand onto spares near the logic it joins, in
-   a change script that lists every pin with the net it joins (release
-   1.2's ``flow/eco/release_1_2.tcl`` at tag ``v1.2.1`` is an example). A
-   long new net is driven by a group's ``buf_4``.
+   a change script that lists every pin with the net it joins and the scan
+   chain place of each new flop (release 1.2's
+   ``flow/eco/release_1_2.tcl`` at tag ``v1.2.1``, and
+   ``flow/eco/examples/shadow_flop.tcl`` on release 2.0's layout, are
+   examples). A long new net is driven by a group's ``buf_4``.
 #. ``make eco-top ECO_CHANGES=SCRIPT`` reconnects the pins on the top's
    routed database and stops if a cell moved or changed or if a changed
    net had wiring on met5. The changed nets lose their wires and are routed
@@ -279,6 +281,14 @@ A metal-only change is made on the routed database of the release:
 #. Before the patch stage the rebuilt base is held to the release's MD5
    sums, and once the change is released the patched top's DEF gets a sum
    of its own, as ``make signoff`` did at ``v1.2.1``.
+
+``make eco-example`` runs these steps on release 2.0's routed top with
+the example script, which enables group ``spare_region_g01`` and makes one
+of its flops a shadow copy of its nearest register on scan chain 6, and
+then sign-off's layout and timing checks on the patched top, flat timing
+and the worst setup and hold path through each reconnected pin (``make
+eco-paths``, seen failing with the group's gate on the clock root). The
+record is eco-5 in the run records.
 
 Releases 1.1 and 1.2 are rebuilt from tag ``v1.2.1``, whose ``make
 signoff`` rebuilds release 1.1's layout and applies release 1.2's patch.

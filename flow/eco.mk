@@ -62,3 +62,45 @@ targets-eco:
 # written by the patch stage
 $(ECO_TOP)/reports/spares.txt $(ECO_TOP)/reports/scan_order.txt $(ECO_TOP)/9_final.odb: $(ECO_TOP)/9_final.def ;
 
+
+# The example change of the integration notes on the release's routed top
+# (flow/eco/examples/shadow_flop.tcl): the change, its GDS and mask
+# comparison, the scan flush, sign-off's layout and timing checks on the
+# patched top, flat timing across both levels, and the worst setup and hold
+# path through each reconnected pin at ff and ss in both modes. Outside
+# make signoff and CI.
+ECO_EXAMPLE := flow/eco/examples/shadow_flop.tcl
+ECO_EXAMPLE_SIGNOFF := $(BUILD)/signoff_eco_example
+ECO_PATHS := $(ECO)/paths
+ECO_SIGNOFF_CHECKS := placement,routing,antenna,parasitics,electrical,slack,clocks
+eco_paths_environment = $(call flat_environment,$(1),$(2)) FLAT_TOP_NETLIST=$(ECO_EXAMPLE_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(ECO_EXAMPLE_SIGNOFF)/parasitics/$(1).spef ECO_CONNECTIONS=$(ECO_TOP)/reports/eco_connections.txt
+.PHONY: eco-example eco-example-signoff eco-paths eco-paths-bad
+eco-example:
+	$(MAKE) eco-masks eco-masks-bad scan-flush-eco ECO_CHANGES=$(ECO_EXAMPLE)
+	$(MAKE) eco-example-signoff ECO_CHANGES=$(ECO_EXAMPLE)
+	$(MAKE) flat-timing TOP_SIGNOFF_RUN=$(ECO_EXAMPLE_SIGNOFF) FLAT=$(BUILD)/flat_eco_example
+	$(MAKE) eco-paths eco-paths-bad ECO_CHANGES=$(ECO_EXAMPLE)
+
+eco-example-signoff: $(ECO_TOP)/9_final.def
+	signoff run signoff/tc_top.toml -D top_build=$(ECO_TOP) --only $(ECO_SIGNOFF_CHECKS) -j $(THREADS) --out $(ECO_EXAMPLE_SIGNOFF) | tee $(ECO)/signoff_example.log
+	! grep -E '^(FAIL|ERROR)' $(ECO)/signoff_example.log
+	grep -q '^SIGNOFF PARTIAL' $(ECO)/signoff_example.log
+
+ECO_PATH_RUNS := func_ff_n40C_1v95 shift_ff_n40C_1v95 func_ss_100C_1v60 shift_ss_100C_1v60
+eco-paths: $(foreach run,$(ECO_PATH_RUNS),$(ECO_PATHS)/$(run).done)
+	@for run in $(ECO_PATH_RUNS); do grep -q '^PASS' $(ECO_PATHS)/$$run.log || { echo "eco paths: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
+
+$(ECO_PATHS)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	-$(call timing_script,scripts/eco_paths.tcl,$(ECO_PATHS)/$*.log,$(call eco_paths_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) ECO_PATHS_REPORT=$(ECO_PATHS)/$*.rpt)
+	@touch $@
+
+# the check must fail with the example's spare gate on the clock root's
+# output, some 3 ns ahead of the registers that the spare flop feeds
+eco-paths-bad: $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(ECO_PATHS)/bad
+	python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index(' spare_region_g01_sdlclkp_2 ('); end=text.index(');', start); \
+	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(clock_root_out)', text[start:end]) + text[end:])" \
+	  $(ECO_EXAMPLE_SIGNOFF)/layout/final.v $(ECO_PATHS)/bad/tc_top.v
+	-$(call timing_script,scripts/eco_paths.tcl,$(ECO_PATHS)/bad/early_gate.log,$(call eco_paths_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(ECO_PATHS)/bad/tc_top.v ECO_PATHS_REPORT=$(ECO_PATHS)/bad/early_gate.rpt)
+	grep -E "^FAIL eco paths, ff_n40C_1v95, func: [0-9]+ negative slacks$$" $(ECO_PATHS)/bad/early_gate.log
