@@ -534,3 +534,65 @@ After a core reset the lanes carry the idle word until the phase is set and
 ``D`` words have been written. The receiver finds the frame of event 2 of
 every orbit at offset 0 of its slot, and each following frame from the cell
 count ``N`` in the header.
+
+Slice configuration bus
+-----------------------
+
+The slice ``tc_slice`` is a partition of its own, and the top reaches its
+registers over the configuration bus ``cfg_*``, in ``core_clk``. The top
+drives the bus from registers; the slice answers from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Port
+     - Bits
+     - Function
+   * - ``cfg_wr``
+     - 1
+     - high for one cycle for each write
+   * - ``cfg_rd``
+     - 1
+     - high for one cycle for each read; never with ``cfg_wr``
+   * - ``cfg_addr``
+     - 8
+     - register address, taken in a cycle with ``cfg_wr`` or ``cfg_rd``
+   * - ``cfg_wdata``
+     - 10
+     - write data, taken with ``cfg_wr``
+   * - ``cfg_rdata``
+     - 32
+     - read data
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Address
+     - Register
+     - Read and write
+   * - 0x00 + ``a``, ``a`` from 0 to 47
+     - gain of cell ``a``
+     - 10 bits, 0x100 after reset; the slice whose cells hold ``a``
+       (``12 * slice_id`` to ``12 * slice_id + 11``) answers
+   * - 0x40 + ``a``
+     - threshold of cell ``a``
+     - 9 bits, 0 after reset; as the gain
+   * - 0x80 + ``s``
+     - lane status of slice ``s``
+     - read: ``{slip, delay, delay_error, locked}`` of the slice's three
+       lanes, lane 0 in the low bit of each field (27 bits); a write clears
+       each lane's delay error whose ``cfg_wdata`` bit is 1
+   * - 0x84
+     - lane offset
+     - 2 bits, 0 after reset, written in every slice and read from slice 0
+
+A write takes effect at the second rising edge after the cycle in which
+``cfg_wr`` is high. After the cycle in which ``cfg_rd`` is high,
+``cfg_rdata`` holds the addressed register's value from the second rising
+edge on, as it stood one cycle after ``cfg_rd``, and keeps it until the
+same point of the next read, whatever writes come between. A read of an
+address that the slice does not hold gives 0. ``cfg_rdata`` is 0 after a
+reset. The top ORs the four slices' ``cfg_rdata`` and samples it once for
+each read.

@@ -63,3 +63,11 @@ reason = "the slice has no reset or clock multiplexer of its own, and test_mode 
 [[goal]]
 figure = "power_mw"
 max = 5.50
+
+# the slice's configuration bus at its own ports (interface, Slice
+# configuration bus): cfg_rdata holds the last read's value through any
+# writes, which no port of the top shows
+[[extra_bench]]
+top = "tc_slice_cfg_tb"
+files = ["tests/benches/tc_slice_cfg_tb.sv"]
+plusargs = ["+slice=0 +seed=1", "+slice=1 +seed=2"]
