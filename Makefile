@@ -294,6 +294,29 @@ $(FLAT)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(call flat_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) $(call flat_checks,$*) FLAT_REPORT=$(FLAT)/$*.rpt)
 	@touch $@
 
+# scan_en as a signal, flat across both levels, in mode shift, whose clock
+# rate is the one at which scan_en changes; seen failing with a budget that
+# leaves the paths no time. scan-enable-timing-func measures the functional
+# rate, outside make signoff, and stops on its result.
+SCAN_EN_RUNS := shift_ss_100C_1v60 shift_ff_n40C_1v95
+SCAN_EN_MIN_ENDPOINTS := 19000
+scan_en_environment = $(call flat_environment,$(1),$(2)) SCAN_EN_MIN_ENDPOINTS=$(SCAN_EN_MIN_ENDPOINTS)
+.PHONY: scan-enable-timing scan-enable-timing-bad scan-enable-timing-func
+scan-enable-timing: $(foreach run,$(SCAN_EN_RUNS),$(FLAT)/scan_en_$(run).done)
+	@for run in $(SCAN_EN_RUNS); do grep -q '^PASS' $(FLAT)/scan_en_$$run.log || { echo "scan enable timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
+
+$(FLAT)/scan_en_%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_$*.log,$(call scan_en_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) SCAN_EN_REPORT=$(FLAT)/scan_en_$*.rpt)
+	@touch $@
+
+scan-enable-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
+	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/bad/scan_en_late.log,$(call scan_en_environment,ss_100C_1v60,shift) SCAN_EN_MAX_DELAY=49.0 SCAN_EN_REPORT=$(FLAT)/bad/scan_en_late.rpt)
+	grep -E "^FAIL scan enable timing, ss_100C_1v60, shift: [0-9]+ endpoints miss setup$$" $(FLAT)/bad/scan_en_late.log
+
+scan-enable-timing-func: $(SRAM_LIB) $(SRAM_LEF)
+	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_func_ss_100C_1v60.log,$(call scan_en_environment,ss_100C_1v60,func) SCAN_EN_REPORT=$(FLAT)/scan_en_func_ss_100C_1v60.rpt)
+	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_func_ff_n40C_1v95.log,$(call scan_en_environment,ff_n40C_1v95,func) SCAN_EN_REPORT=$(FLAT)/scan_en_func_ff_n40C_1v95.rpt)
+
 clock-targets: $(SRAM_LIB) $(SRAM_LEF)
 	$(call timing_script,scripts/clock_targets.tcl,$(FLAT)/clock_targets.log,$(call flat_environment,ss_100C_1v60,func) CLOCK_REPORT=$(FLAT)/clock_targets.rpt)
 
@@ -374,6 +397,7 @@ signoff:
 	$(MAKE) spare-timing spare-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed spare_timing"; \
 	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
 	$(MAKE) flat-timing clock-targets layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed targets"; \
+	$(MAKE) scan-enable-timing scan-enable-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_enable"; \
 	$(MAKE) handoff handoff-clock-check model-check model-check-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

@@ -446,10 +446,15 @@ the 0.4 ns setup uncertainty. Cell and wire delays carry a 5% derate.
      - output 12.5 / 0.0
      - 12.1
      - 37.1
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+   * - ``scan_in[7:0]``
      - ``core_clk``
      - input 5.0 / 0.0
      - 7.1
+     - 44.6
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - input 5.0 / 0.0
+     - static, see below
      - 44.6
    * - ``scan_in[8]``
      - ``hclk``
@@ -474,11 +479,27 @@ to the clear of the core half's synchronizer is bounded to one ``hclk``
 period (25 ns). The bridge's paths between the clocks are bounded to one
 core period (12.5 ns) inside the block and ask nothing of the chip.
 
-``scan_en`` drives registers of both clocks. Sign-off holds it constant in
-each mode and does not time it. The top's layout times it, so that it gets
-its buffer tree, against the mean arrival of the clock of each register that
-it reaches, with the budget above for ``core_clk`` registers and the same
-5.0 ns for ``hclk`` registers, as ``scan_in[8]`` has. Counted from
+``scan_en`` drives registers of both clocks. It is static in function and
+changes only between shift and capture, with both clocks at the shift rate
+(20 MHz), so its budget holds at the shift period: ``make
+scan-enable-timing`` times every path from ``scan_en``, flat across both
+levels on the sign-off extraction, with the budget above for ``core_clk``
+registers and the same 5.0 ns for ``hclk`` registers, as ``scan_in[8]``
+has. It reaches 19,784 endpoints (scan flops and clock gates; 72 of them on
+``hclk``), with +36.527 ns of setup at ss and +0.239 ns of hold at ff
+(release 2.0's layout). Sign-off holds ``scan_en`` constant in each mode
+and does not time it.
+
+At the functional period ``scan_en`` does not meet its budget: 3,001
+endpoints inside the slices miss setup by up to 0.973 ns at ss (``make
+scan-enable-timing-func``), because the top's layout does not see them. The
+slices' timing views hold ``scan_en`` constant, so the top buffers its
+branches to the slices for slew alone, and they take about 5 ns against the
+3.1 ns that the slices' port budget leaves them. ``scan_en`` must therefore
+not change between capture pulses at the functional rate; a test that
+captures at speed switches ``scan_en`` with the clocks at the shift rate.
+The top's layout times ``scan_en`` into its own registers against the mean
+arrival of their clock, so that it gets its buffer tree. Counted from
 ``core_clk`` alone, the crossing bound would take the core tree's latency,
 which the port's delay carries, off the ``hclk`` registers' share.
 

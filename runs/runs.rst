@@ -321,6 +321,15 @@ router's own count.
      - not read
      - 0
      - 4.287 mm², 495,602 um², 84.73 mW
+   * - top-42, top-43
+     - top layouts with the top's share of ``scan_en`` to the slices
+       bounded (``scan_enable.rst``); not taken
+     - -4.060 (top-42), +0.482 (top-43) on the flow's extraction
+     - not read
+     - +0.100, +0.098
+     - not read
+     - 0
+     - 504,314 um² (top-43)
    * - eco-5
      - example metal-only change on top-40 (``make eco-example``): one
        spare group enabled, one flop on chain 6, sign-off's layout and
@@ -333,7 +342,7 @@ router's own count.
      - as top-40, 0 cells added or moved
 
 Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
-top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
+top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``scan_enable.rst`` (the timing of ``scan_en``, top-42 and top-43), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
 and target script excerpts of the closing run of release 1.2 (slice-9,
 eco-3) and the patch stage's reports are in ``excerpts/``, the lines of
