@@ -503,9 +503,12 @@ keep 0x7C0101:
    * - 1.2
      - 0x01
      - 0x7C010101
-   * - 2.0
+   * - 2.0 and 2.0.1
      - 0x02
      - 0x7C010102
+
+Release 2.0.1 keeps release 2.0's layout and function, and with them its
+layout revision; it adds checks and documents only.
 
 Releases 1.1 and 1.2 are rebuilt from the tag ``v1.2.1``, whose testbench
 is the locked one. There ``make signoff`` rebuilds release 1.1's layout and

@@ -1,3 +1,49 @@
+Release 2.0.1
+=============
+
+Release 2.0.1 keeps release 2.0's layout of both levels and adds checks
+and documents: a checker on the ``test_mode`` multiplexers in the bench's
+runs, the slice's configuration bus in the interface document with a
+bench at the slice's own ports, the timing of ``scan_en`` as a signal in
+``make signoff`` (``scan_enable.rst``), the example metal-only change on
+release 2.0's top (``eco_example.rst``) and the release tags of 1.0 to
+1.2.1 set again. Lines of the runs are in ``excerpts/release_2_0_1.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of c01e577 with an empty
+       ``build/``, at 8 threads
+     - 34.7 min
+     - both DEF files equal release 2.0's closing build by their MD5 sums;
+       ``tc_slice`` SIGNOFF PASS (29 checks, 5.495 mW, setup +0.562 and
+       hold +0.155 ns) and ``tc_top`` SIGNOFF PASS (31 checks, 84.73 mW,
+       495,602 um², setup +0.262 and hold +0.096 ns), as in release 2.0;
+       the slice's mutant check counts the read-strobe mutant caught by
+       the configuration bench; every own script passes, ``make
+       scan-enable-timing`` among them (setup +36.527 ns at ss, hold
+       +0.239 ns at ff), and the bad-input runs fail.
+       ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
+     - 7.9 min, beside the top's
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/tc_top.toml --release`` in the same clone
+     - 22.1 min
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff lock`` on c01e577
+     - seconds
+     - LOCK PASS
+   * - ``.ci/run`` in a clean clone of c01e577 with an empty HOME
+     - 11.1 min
+     - passed
+   * - ``make eco-example`` (eco-5) on release 2.0's build
+     - 10.4 min
+     - passes (``eco_example.rst``)
+
 Release 2.0
 ===========
 
@@ -24,6 +70,9 @@ records name.
    * - Tag
      - Commit
      - Built from
+   * - ``v2.0.1``
+     - the last commit of its documents
+     - c01e577
    * - ``v2.0``
      - eaaa309
      - adb16e7

@@ -330,6 +330,15 @@ router's own count.
      - not read
      - 0
      - 504,314 um² (top-43)
+   * - slice-17, top-40 rebuilt
+     - ``make signoff`` from a clean clone of c01e577 (release 2.0.1):
+       the same DEF files, ``tc_slice`` and ``tc_top`` SIGNOFF PASS
+     - +0.262
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 4.287 mm², 495,602 um², 84.73 mW
    * - eco-5
      - example metal-only change on top-40 (``make eco-example``): one
        spare group enabled, one flop on chain 6, sign-off's layout and
