@@ -71,7 +71,7 @@ records name.
      - Commit
      - Built from
    * - ``v2.0.1``
-     - the last commit of its documents
+     - the commit that adds this row
      - c01e577
    * - ``v2.0``
      - eaaa309
