@@ -140,7 +140,7 @@ check-coverage:
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
 
-check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-mutants check-flow check-early-top
+check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-guards-bad check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -221,6 +221,29 @@ check-revision-bad: $(SIM)/files.f
 	grep -m 1 -F '(differs in bit 3 orbit_error)' $(REVISION_BAD)/at_00.log
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN),$(REVISION_BAD)/no_revision.log,no layout revision given)
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=1x,$(REVISION_BAD)/malformed_revision.log,is not a layout revision)
+
+# Two of the bench's own checks on bad inputs, in the relock run that holds
+# them. The stimulus guard must stop a copy of the bench whose first-cycle
+# fast_bcr lands on crossing 0, and the clear sweep must see a STATUS bit
+# beside the two flags, here bit 4 set by a copy of the RTL whenever both
+# flags are set.
+GUARDS_BAD := $(SIM)/guards_bad
+COMMA := ,
+.PHONY: check-guards-bad
+check-guards-bad: $(SIM)/files.f
+	rm -rf $(GUARDS_BAD)
+	mkdir -p $(GUARDS_BAD)/bench $(GUARDS_BAD)/rtl
+	sed 's/^  cycle = core_cycle + 4;$$/  cycle = crossing_zero_cycle + 2 * ORBIT * ((core_cycle + 4 - crossing_zero_cycle) \/ (2 * ORBIT) + 1);/' \
+	  tb/tc_tests.svh > $(GUARDS_BAD)/bench/tc_tests.svh
+	! cmp -s tb/tc_tests.svh $(GUARDS_BAD)/bench/tc_tests.svh
+	{ echo +incdir+$(GUARDS_BAD)/bench; cat $(SIM)/files.f; } > $(GUARDS_BAD)/stimulus.f
+	$(call simulate_failing,$(GUARDS_BAD)/stimulus.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=$(RTL_REVISION),$(GUARDS_BAD)/stimulus.log,finds crossing 0$(COMMA) so it cannot set orbit_error)
+	sed "s/{28'd0, orbit_error_flag, buffer_ready/{27'd0, orbit_error_flag \&\& bcr_error_flag, orbit_error_flag, buffer_ready/" \
+	  rtl/top/tc_core_registers.sv > $(GUARDS_BAD)/rtl/tc_core_registers.sv
+	! cmp -s rtl/top/tc_core_registers.sv $(GUARDS_BAD)/rtl/tc_core_registers.sv
+	sed 's|^rtl/top/tc_core_registers.sv$$|$(GUARDS_BAD)/rtl/tc_core_registers.sv|' $(SIM)/files.f > $(GUARDS_BAD)/sweep.f
+	grep -qx '$(GUARDS_BAD)/rtl/tc_core_registers.sv' $(GUARDS_BAD)/sweep.f
+	$(call simulate_failing,$(GUARDS_BAD)/sweep.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=$(RTL_REVISION),$(GUARDS_BAD)/sweep.log,in clear attempt)
 
 # slice clock tree, routing and final database, outside CI
 .PHONY: cts-slice route-slice final-slice

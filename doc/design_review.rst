@@ -445,3 +445,6 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        setting. The bench passes at
        0x00 on release 1.1's RTL and at 0x01 on the patched copy (eco-4,
        slice-10).
+       ``make check-guards-bad`` sees the stimulus's own check fail on a
+       copy of the testbench whose first-cycle ``fast_bcr`` lands on
+       crossing 0.

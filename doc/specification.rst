@@ -612,7 +612,11 @@ a check expects depends on the revision, and it follows :doc:`interface`:
      - both flags cleared
 
 The testbench checks that each first-cycle ``fast_bcr`` of this stimulus
-finds the crossing counter away from 0, and fails otherwise. Note that at
+finds the crossing counter away from 0, and fails otherwise. ``make
+check-guards-bad`` sees that check fail on a copy of the testbench whose
+first-cycle ``fast_bcr`` lands on crossing 0, and the clear attempts'
+check of the other STATUS bits fail on a copy of the RTL that reads bit 4
+as set whenever both flags are set. Note that at
 0x00 the clear attempts show only where the clear lands against the
 ``bcr_error`` set, not whether the set wins in the cycle in which they
 meet, because the cycle in which a write lands is not specified. From 0x01
