@@ -313,7 +313,20 @@ free and setup and hold kept at zero on the flow's own extraction changed
 no cell either (``make recover-probe-top`` on top-40: setup +0.107 ns,
 hold +0.088 ns and 494,911 um² by its own count, which leaves the
 antenna diodes out, before and after; the probe writes
-nothing back). The setup target of the top's repair is set by how the flow's
+nothing back). Read on sign-off's own extraction of the same top
+(``PROBE_SPEF_DIR`` set to the closing run's ``parasitics`` folder, run
+recover-probe-2 on c01e577's build), setup stood at +0.259 ns and hold at
++0.097 ns, and the recovery tried sizing, buffer removal and a finishing
+pass and took each back, so again no cell changed::
+
+    Iter | Removed Buffers | Resized Gates | ... | WNS
+       0 |               0 |             0 | ... | 0.259
+     1sx |               0 |             0 | ... | 0.259
+     2bx |               0 |             0 | ... | 0.259
+     3fx |               0 |             0 | ... | 0.259
+    cells removed or resized: 0; cells in all before and after: 264470, 264470
+
+The slice was not probed after routing. The setup target of the top's repair is set by how the flow's
 estimates correlate with sign-off:
 
 .. list-table::

@@ -349,6 +349,16 @@ router's own count.
      - not reported
      - 0
      - as top-40, 0 cells added or moved
+   * - recover-probe-2
+     - power recovery probe on top-40 with sign-off's extraction of
+       c01e577's closing run (``power_recovery.rst``); nothing written
+       back
+     - +0.259 before and after
+     - 0
+     - +0.097
+     - not read
+     - not routed
+     - 494,911 um² by the probe's count, 0 cells changed
 
 Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``scan_enable.rst`` (the timing of ``scan_en``, top-42 and top-43), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the

@@ -16,8 +16,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-read_spef -corner slow $results/9_final.ss_100C_1v60.spef
-read_spef -corner fast $results/9_final.ff_n40C_1v95.spef
+# the flow's own extraction, or sign-off's where a folder of it is given
+if {[info exists ::env(PROBE_SPEF_DIR)]} {
+  read_spef -corner slow $::env(PROBE_SPEF_DIR)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(PROBE_SPEF_DIR)/ff_n40C_1v95.spef
+} else {
+  read_spef -corner slow $results/9_final.ss_100C_1v60.spef
+  read_spef -corner fast $results/9_final.ff_n40C_1v95.spef
+}
 
 # cell area without fill, decap and tap cells, and each cell's master
 proc cell_area {} {
@@ -40,7 +46,7 @@ set before_cells [masters]
 set before_area [cell_area]
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
-repair_timing -recover_power 100 -setup_margin 0.0
+repair_timing -recover_power 100 -setup_margin 0.0 -verbose
 set after_cells [masters]
 set changed 0
 dict for {name master} $before_cells {
