@@ -380,17 +380,29 @@ $(SPARES)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/$*.log,$(call spare_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) SPARE_REPORT=$(SPARES)/$*.rpt)
 	@touch $@
 
-# the check must fail with one top group's gate on the clock root's output,
-# some 3 ns ahead of its neighbours
+# The check must fail with one top group's gate on an early leaf: the leaf
+# that clocks the merge's second clock gate, about 1 ns ahead of the
+# registers behind that gate, and the clock root's output, some 3 ns ahead
+# of the group's neighbours.
 SPARE_BAD_GROUP := spare_band_g05
+SPARE_BAD_LEAF_GATE := u_stream.u_merge.u_gate_second.u_cell
+spare_gate_clock = python3 -c "import re,sys; text=open(sys.argv[1]).read(); \
+  start=text.index(' $(SPARE_BAD_GROUP)_sdlclkp_2 ('); end=text.index(');', start); \
+  source=sys.argv[3]; \
+  source=source if source.startswith('net:') else 'net:' + re.search(r'\.CLK\(([^)]*)\)', text[re.search(re.escape(chr(92) + source) + r' +\\(', text).start():]).group(1); \
+  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(' + source[4:] + ')', text[start:end]) + text[end:])" \
+  $(TOP_SIGNOFF_RUN)/layout/final.v $(1) $(2)
 spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(SPARES)/bad
-	python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index(' $(SPARE_BAD_GROUP)_sdlclkp_2 ('); end=text.index(');', start); \
-	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(clock_root_out)', text[start:end]) + text[end:])" \
-	  $(TOP_SIGNOFF_RUN)/layout/final.v $(SPARES)/bad/tc_top.v
-	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/early_leaf.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/tc_top.v SPARE_REPORT=$(SPARES)/bad/early_leaf.rpt)
+	$(call spare_gate_clock,$(SPARES)/bad/early_leaf.v,$(SPARE_BAD_LEAF_GATE))
+	! cmp -s $(TOP_SIGNOFF_RUN)/layout/final.v $(SPARES)/bad/early_leaf.v
+	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/early_leaf.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/early_leaf.v SPARE_REPORT=$(SPARES)/bad/early_leaf.rpt)
 	grep "^FAIL spare timing, ff_n40C_1v95, func" $(SPARES)/bad/early_leaf.log
 	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/early_leaf.log
+	$(call spare_gate_clock,$(SPARES)/bad/clock_root.v,net:clock_root_out)
+	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/bad/clock_root.log,$(call spare_environment,ff_n40C_1v95,func) FLAT_TOP_NETLIST=$(SPARES)/bad/clock_root.v SPARE_REPORT=$(SPARES)/bad/clock_root.rpt)
+	grep "^FAIL spare timing, ff_n40C_1v95, func" $(SPARES)/bad/clock_root.log
+	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/clock_root.log
 
 # the layout tool's extraction of the routed slice against sign-off's, and
 # OpenROAD's extraction of the same DEF with sign-off's rules and cuts

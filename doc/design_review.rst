@@ -412,7 +412,9 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        skew. The tree builder takes each spare gate as a sink and balances
        it to the delay behind it, so no leaf of its own is built by hand.
      - ``make spare-timing`` (four runs) and ``make spare-timing-bad``, which
-       fails with one gate on the clock root's output. Leaves chosen by
+       fails with one gate on the early leaf that clocks the merge's second
+       clock gate (hold -0.473 ns at ff) and on the clock root's output
+       (-1.397 ns). Leaves chosen by
        hand after the tree missed hold by 0.167 ns at ff (top-19,
        ``runs/power_recovery.rst``).
    * - DR-37

@@ -137,7 +137,11 @@ The slice's routed views are timed on the slice sign-off run's extraction,
 the SPEF that the hand-off and flat timing read, one corner a session. The
 layout tool's own extraction loads the slice's clock tree differently and
 made the lane hold arcs up to 46 ps short at ss, so the slice is signed off
-before its views are written and the top is laid out.
+before its views are written and the top is laid out. Each corner's view
+is written in a layout run of its own, because with several corners loaded
+the fast view would take the slow corner's delays and hide hold misses at
+the top. In slice-17's views the first ``rank_*`` clock-to-output entry
+reads 1.447 ns at ff_n40C_1v95 and 4.388 ns at ss_100C_1v60.
 
 The top's models leave the clock uncertainty to the chip. Their setup and
 hold arcs include the block's 5% derate, and their delay arcs (clock to
