@@ -269,6 +269,13 @@ $(eval $(call digest_rule,final-slice,flow/slice/final.tcl $(SLICE_STAGE_SCRIPTS
 $(SLICE)/9_final.def $(SLICE)/9_final.v $(SLICE)/9_final.ss_100C_1v60.spef &: $(SLICE)/8_eco.odb $(call digest,final-slice)
 	$(call layout,flow/slice/final.tcl,$(SLICE),final,SLICE_SDC=$(SLICE_FLOW_SDC))
 
+# what power recovery could still give back on the routed slice, reported
+# and not written back; PROBE_SPEF_DIR names sign-off's parasitics instead
+# of the flow's
+.PHONY: recover-probe-slice
+recover-probe-slice: $(SLICE)/9_final.def
+	$(call layout,flow/slice/recover_probe.tcl,$(SLICE),recover_probe,SLICE_SDC=$(SLICE_FLOW_SDC))
+
 # GDS of the slice, its pins drawn on the routing datatype too
 KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds

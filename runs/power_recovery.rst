@@ -326,7 +326,20 @@ pass and took each back, so again no cell changed::
      3fx |               0 |             0 | ... | 0.259
     cells removed or resized: 0; cells in all before and after: 264470, 264470
 
-The slice was not probed after routing. The setup target of the top's repair is set by how the flow's
+On the routed slice of the same build (``make recover-probe-slice`` with
+``PROBE_SPEF_DIR`` set to the slice sign-off run's parasitics, run
+recover-probe-3), the recovery resized 488 cells (350 down, 138 up) and
+inserted 23 buffers, which took 1,455 um² (0.7%) of cell area and setup
+from +0.558 to +0.014 ns::
+
+    before: setup 0.558 ns, hold 0.123 ns, cell area 207209 um2
+    after:  setup 0.014 ns, hold 0.122 ns, cell area 205754 um2
+    power at ss with the tool's default activity, for comparison only: 23.407 mW before, 23.335 mW after
+
+The probe's own power figure fell by 0.3%, which would be about 0.02 mW of
+the slice's 5.495 mW at sign-off's workload. That is not worth the 0.54 ns
+of setup that it spends, the rerouting of the changed nets and a new
+sign-off of both levels, so it was not taken. The setup target of the top's repair is set by how the flow's
 estimates correlate with sign-off:
 
 .. list-table::

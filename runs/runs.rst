@@ -359,6 +359,15 @@ router's own count.
      - not read
      - not routed
      - 494,911 um² by the probe's count, 0 cells changed
+   * - recover-probe-3
+     - power recovery probe on slice-17 with sign-off's extraction
+       (``power_recovery.rst``); nothing written back, not taken
+     - +0.558 before, +0.014 after
+     - 0
+     - +0.123, +0.122
+     - not read
+     - not routed
+     - 207,209 to 205,754 um², 488 cells resized, 23 buffers added
 
 Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``scan_enable.rst`` (the timing of ``scan_en``, top-42 and top-43), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the

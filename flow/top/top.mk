@@ -86,7 +86,8 @@ $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.ss_100C_1v60.spef &: $(TOP)/8
 	$(call layout,flow/top/final.tcl,$(TOP),final,$(TOP_ENV))
 
 # what power recovery could still give back on the routed top, reported
-# and not written back
+# and not written back; PROBE_SPEF_DIR names sign-off's parasitics instead
+# of the flow's
 .PHONY: recover-probe-top
 recover-probe-top: $(TOP)/9_final.def
 	$(call layout,flow/top/recover_probe.tcl,$(TOP),recover_probe,$(TOP_ENV))
