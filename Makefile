@@ -411,6 +411,24 @@ spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	grep "^FAIL spare timing, ff_n40C_1v95, func" $(SPARES)/bad/clock_root.log
 	grep -E "^worst link hold -[0-9.]+ ns at $(SPARE_BAD_GROUP)$$" $(SPARES)/bad/clock_root.log
 
+# drawn metal of each layer over the block's area, against the PDK's
+# density rules for a whole chip, outside make signoff; the bad input is the
+# slice with a met2 sheet over its whole area
+DENSITY := $(BUILD)/density
+.PHONY: metal-density metal-density-bad
+metal-density: $(SLICE)/tc_slice.gds $(TOP)/tc_top.gds
+	mkdir -p $(DENSITY)
+	$(PYTHON_EXE) scripts/metal_density.py --gds $(SLICE)/tc_slice.gds > $(DENSITY)/tc_slice.log; status=$$?; cat $(DENSITY)/tc_slice.log; exit $$status
+	$(PYTHON_EXE) scripts/metal_density.py --gds $(TOP)/tc_top.gds > $(DENSITY)/tc_top.log; status=$$?; cat $(DENSITY)/tc_top.log; exit $$status
+
+metal-density-bad: $(SLICE)/tc_slice.gds
+	mkdir -p $(DENSITY)/bad
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  top.shapes(layout.layer(69, 20)).insert(top.bbox()); layout.write(sys.argv[2])" $(SLICE)/tc_slice.gds $(DENSITY)/bad/tc_slice.gds
+	! $(PYTHON_EXE) scripts/metal_density.py --gds $(DENSITY)/bad/tc_slice.gds > $(DENSITY)/bad/tc_slice.log
+	cat $(DENSITY)/bad/tc_slice.log
+	grep "^FAIL met2: density 100.0%" $(DENSITY)/bad/tc_slice.log
+
 # the layout tool's extraction of the routed slice against sign-off's, and
 # OpenROAD's extraction of the same DEF with sign-off's rules and cuts
 .PHONY: extraction-compare-slice

@@ -57,6 +57,45 @@ may cross it, and the chip's wires reach the pins from outside the die
 edge. The block needs no halo of its own: every cell, tap and strap lies
 inside the die.
 
+Metal density
+-------------
+
+The GDS of both levels holds no metal fill, which is left to the chip's
+fill step together with the PDK's density rules, since those rules judge
+the whole chip. Sign-off does not check density. ``make metal-density``
+measures the drawn metal of each layer, pins included, over each GDS's
+bounding box and fails above 60% on li1 and met1 to met4 and 76% on met5,
+the densities that the PDK's rules allow over a chip (seen failing in
+``make metal-density-bad`` on the slice with a met2 sheet over it). On
+release 2.0's GDS (slice-17, top-40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``tc_slice``
+     - ``tc_top``
+   * - li1
+     - 29.0%
+     - 21.3%
+   * - met1
+     - 30.6%
+     - 26.3%
+   * - met2
+     - 11.7%
+     - 11.1%
+   * - met3
+     - 12.1%
+     - 10.7%
+   * - met4
+     - 19.5%
+     - 16.4%
+   * - met5
+     - none
+     - 22.0%
+
+No density was measured in smaller windows.
+
 Power
 -----
 
@@ -558,7 +597,8 @@ Open items
 
 Nothing is open against the specification's targets. The SRAM's
 typical-only view makes every figure on paths through the macros an
-estimate, as listed above. The top's timing models reach the bound of
-their comparison with flat timing on ``in_lane`` hold at the slow corner,
-and the clock view rebuilds the top's own tree differently from the flow,
-as described under Views SDC and Clock view.
+estimate, as listed above. The clock view rebuilds the top's own tree
+differently from the flow, as described under Clock view. ``scan_en`` may change
+only with both clocks at the shift rate (Port budgets), ``test_mode`` only
+where its multiplexers agree (Scan chains), and metal fill is left to the
+chip (Metal density).
