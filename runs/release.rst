@@ -1,3 +1,57 @@
+Release 2.0.2
+=============
+
+Release 2.0.2 keeps release 2.0's layout of both levels and adds checks,
+probes and documents: the bench's stimulus guard and clear sweep seen
+failing on bad inputs (``make check-guards-bad`` in ``make check``), the
+spare timing check seen failing on an early leaf, power recovery probes of
+both routed levels on sign-off's extraction (``power_recovery.rst``,
+recover-probe-2 and recover-probe-3), the metal density of both GDS files
+(``make metal-density``) and the integration notes' statement that each
+corner's slice view is written in a run of its own. Lines of the runs are
+in ``excerpts/release_2_0_2.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 3f08148 with an empty
+       ``build/`` and HOME, at 8 threads
+     - 36.7 min
+     - both DEF files and both GDS files equal release 2.0.1's closing
+       build by their MD5 sums; ``tc_slice`` SIGNOFF PASS (29 checks,
+       5.495 mW, setup +0.562 and hold +0.155 ns) and ``tc_top`` SIGNOFF
+       PASS (31 checks, 84.735 mW, 495,600 um², setup +0.262 and hold
+       +0.096 ns), as in release 2.0; every own script passes and every
+       bad-input run fails, the spare timing check with hold -0.473 ns on
+       the early leaf and -1.397 ns on the clock root.
+       ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
+     - 8.5 min, beside the top's
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/tc_top.toml --release`` in the same clone
+     - 25.2 min, beside ``.ci/run``
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff lock`` on 6f9c1a2
+     - seconds
+     - LOCK PASS
+   * - ``.ci/run`` in a clean clone of 6f9c1a2 with an empty HOME
+     - 14.5 min, beside the release runs
+     - passed, with ``make check-guards-bad``
+   * - ``make metal-density metal-density-bad`` on c01e577's build, whose
+       GDS files equal 3f08148's
+     - 3.9 min
+     - passes (at most 30.6%, met1 in the slice), and fails on the slice
+       with a met2 sheet
+
+``make signoff`` writes the hand-off and runs its clock view check and
+model comparison. Not run for this release: a clean ``make signoff`` of
+the commits after 3f08148, which add make targets outside ``make signoff``
+and documents, and ``make eco-example``, last run for release 2.0.1.
+
 Release 2.0.1
 =============
 
@@ -70,8 +124,11 @@ records name.
    * - Tag
      - Commit
      - Built from
-   * - ``v2.0.1``
+   * - ``v2.0.2``
      - the commit that adds this row
+     - 3f08148
+   * - ``v2.0.1``
+     - 8450f95
      - c01e577
    * - ``v2.0``
      - eaaa309

@@ -339,6 +339,15 @@ router's own count.
      - not read
      - 0
      - 4.287 mm², 495,602 um², 84.73 mW
+   * - slice-17, top-40 rebuilt again
+     - ``make signoff`` from a clean clone of 3f08148 (release 2.0.2): the
+       same DEF and GDS files, ``tc_slice`` and ``tc_top`` SIGNOFF PASS
+     - +0.262
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 4.287 mm², 495,600 um², 84.735 mW
    * - eco-5
      - example metal-only change on top-40 (``make eco-example``): one
        spare group enabled, one flop on chain 6, sign-off's layout and
