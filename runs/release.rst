@@ -24,7 +24,7 @@ in ``excerpts/release_2_0_2.txt``.
      - both DEF files and both GDS files equal release 2.0.1's closing
        build by their MD5 sums; ``tc_slice`` SIGNOFF PASS (29 checks,
        5.495 mW, setup +0.562 and hold +0.155 ns) and ``tc_top`` SIGNOFF
-       PASS (31 checks, 84.735 mW, 495,600 um², setup +0.262 and hold
+       PASS (31 checks, 84.73 mW, 495,602 um², setup +0.262 and hold
        +0.096 ns), as in release 2.0; every own script passes and every
        bad-input run fails, the spare timing check with hold -0.473 ns on
        the early leaf and -1.397 ns on the clock root.

@@ -347,7 +347,7 @@ router's own count.
      - +0.096
      - not read
      - 0
-     - 4.287 mm², 495,600 um², 84.735 mW
+     - 4.287 mm², 495,602 um², 84.73 mW
    * - eco-5
      - example metal-only change on top-40 (``make eco-example``): one
        spare group enabled, one flop on chain 6, sign-off's layout and
