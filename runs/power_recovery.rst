@@ -303,6 +303,44 @@ The top's results move by several tenths of a nanosecond between runs
 whose only change is the slice's views, because timing-driven placement
 reads them. Judged on one run each, the settings above are not a sweep.
 
+Leaf sizes on the release
+-------------------------
+
+The tree step sizes each leaf whose sinks are all register or gate clock
+pins to the smallest buffer of its family that keeps their slew within the
+limit and delays them by at most 50 ps, so that the balance that the tree
+builder struck holds. On top-40's final netlist (c01e577's closing run)
+the leaves' drive follows their sink counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Leaves
+     - Sinks, least, median and most
+   * - ``buf_12``
+     - 271
+     - 12, 19, 23
+   * - ``buf_8``
+     - 63
+     - 8, 16, 18
+   * - ``buf_6``
+     - 7
+     - 8, 10, 13
+   * - ``clkbuf_8``
+     - 86
+     - 2, 11, 13
+   * - ``clkbuf_4``
+     - 7
+     - 1, 1, 4
+
+The 50 ps bound kept 272 gated leaves at ``buf_12`` that the slew limit
+alone would have let go smaller; their internal power is 1.44 mW at the
+typical corner. Nets named as leaves that also drive further buffers, the
+SRAMs' clock pins and the ``hclk`` leaves keep ``clkbuf_16`` (31 cells).
+A smaller buffer list for the trees behind clock gates, given to the tree
+builder so that it balances with them, was not tried.
+
 Repair and correlation with sign-off
 ------------------------------------
 
