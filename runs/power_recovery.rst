@@ -334,9 +334,9 @@ the leaves' drive follows their sink counts:
      - 7
      - 1, 1, 4
 
-The 50 ps bound kept 272 gated leaves at ``buf_12`` that the slew limit
-alone would have let go smaller; their internal power is 1.44 mW at the
-typical corner. Nets named as leaves that also drive further buffers, the
+The 271 gated leaves at ``buf_12`` take 1.44 mW of internal power at the
+typical corner. Which of the slew limit and the 50 ps bound stopped each
+of them at that size was not recorded. Nets named as leaves that also drive further buffers, the
 SRAMs' clock pins and the ``hclk`` leaves keep ``clkbuf_16`` (31 cells).
 A smaller buffer list for the trees behind clock gates, given to the tree
 builder so that it balances with them, was not tried.
