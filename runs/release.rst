@@ -125,7 +125,7 @@ records name.
      - Commit
      - Built from
    * - ``v2.0.2``
-     - the commit that adds this row
+     - the commit that sets this row
      - 3f08148
    * - ``v2.0.1``
      - 8450f95
