@@ -41,6 +41,13 @@ in ``excerpts/release_2_0_2.txt``.
    * - ``.ci/run`` in a clean clone of 6f9c1a2 with an empty HOME
      - 14.5 min, beside the release runs
      - passed, with ``make check-guards-bad``
+   * - ``.ci/run`` in a clean clone of 498ccaa (the tag's commit) with an
+       empty HOME, run alone
+     - 11.1 min
+     - passed
+   * - ``signoff lock`` on 498ccaa
+     - seconds
+     - LOCK PASS
    * - ``make metal-density metal-density-bad`` on c01e577's build, whose
        GDS files equal 3f08148's
      - 3.9 min
