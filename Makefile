@@ -20,17 +20,38 @@ $(BUILD)/digest/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# SRAM views for the run
+# SRAM views for the run: the LEF, the typical Liberty that the layout times
+# with, and a view for each corner that sign-off and the project's timing
+# scripts take by the corner's name. The views' generator rewrites a file
+# only when its content changes, so the stages that read one follow its
+# content.
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(BUILD)/views
-SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+sram_lib = $(VIEWS)/$(SRAM)_$(if $(filter tt_025C_1v80,$(1)),TT_1p8V_25C,$(1)).lib
+SRAM_LIB := $(call sram_lib,tt_025C_1v80)
+SRAM_LIBS := $(foreach corner,$(SRAM_CORNERS),$(call sram_lib,$(corner)))
 SRAM_LEF := $(VIEWS)/$(SRAM).lef
 
-.PHONY: views
-views: $(SRAM_LIB) $(SRAM_LEF)
+.PHONY: views sram-views-bad
+views: $(SRAM_LIBS) $(SRAM_LEF)
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py
-	python3 flow/common/sram_views.py $(VIEWS)
+$(VIEWS)/sram_views.log: flow/common/sram_views.py
+	mkdir -p $(VIEWS)
+	python3 flow/common/sram_views.py $(VIEWS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep -v ' measured ' $@
+
+$(SRAM_LIBS) $(SRAM_LEF): $(VIEWS)/sram_views.log ;
+
+# the generator must fail where the kit's Liberty of one corner is missing
+sram-views-bad:
+	rm -rf $(VIEWS)/bad
+	mkdir -p $(VIEWS)/bad/kit
+	ln -s $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS)/bad/kit
+	! python3 flow/common/sram_views.py $(VIEWS)/bad/views --cell-libs $(VIEWS)/bad/kit > $(VIEWS)/bad/sram_views.log
+	grep -x "FAIL the SRAM views for ff_n40C_1v95 were not written" $(VIEWS)/bad/sram_views.log
 
 # technology LEF of the top's layout, with the PDK's hole areas
 TECH_LEF := $(VIEWS)/sky130_fd_sc_hd.tlef
@@ -310,7 +331,7 @@ scan-flush-bad: $(SLICE)/5_place.def
 FLAT := $(BUILD)/flat
 TOP_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/tc_top
 SLICE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/tc_slice
-flat_environment = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(SRAM_LIB) \
+flat_environment = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) FLAT_SRAM_LEF=$(SRAM_LEF) FLAT_SRAM_LIB=$(call sram_lib,$(1)) \
   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(TOP_SIGNOFF_RUN)/layout/final.v FLAT_SLICE_NETLIST=$(SLICE_SIGNOFF_RUN)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef FLAT_SLICE_SPEF=$(SLICE_SIGNOFF_RUN)/parasitics/$(1).spef
 .PHONY: flat-timing clock-targets layout-targets targets
@@ -320,7 +341,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).done)
 	@for run in $(FLAT_RUNS); do grep -q '^PASS' $(FLAT)/$$run.log || { echo "flat timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
 
 flat_checks = $(if $(findstring ff_,$(1)),FLAT_CHECKS=hold)
-$(FLAT)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(FLAT)/%.done: $(SRAM_LIBS) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(call flat_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) $(call flat_checks,$*) FLAT_REPORT=$(FLAT)/$*.rpt)
 	@touch $@
 
@@ -335,19 +356,52 @@ scan_en_environment = $(call flat_environment,$(1),$(2)) SCAN_EN_MIN_ENDPOINTS=$
 scan-enable-timing: $(foreach run,$(SCAN_EN_RUNS),$(FLAT)/scan_en_$(run).done)
 	@for run in $(SCAN_EN_RUNS); do grep -q '^PASS' $(FLAT)/scan_en_$$run.log || { echo "scan enable timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
 
-$(FLAT)/scan_en_%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(FLAT)/scan_en_%.done: $(SRAM_LIBS) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_$*.log,$(call scan_en_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) SCAN_EN_REPORT=$(FLAT)/scan_en_$*.rpt)
 	@touch $@
 
-scan-enable-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
+scan-enable-timing-bad: $(SRAM_LIBS) $(SRAM_LEF)
 	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/bad/scan_en_late.log,$(call scan_en_environment,ss_100C_1v60,shift) SCAN_EN_MAX_DELAY=49.0 SCAN_EN_REPORT=$(FLAT)/bad/scan_en_late.rpt)
 	grep -E "^FAIL scan enable timing, ss_100C_1v60, shift: [0-9]+ endpoints miss setup$$" $(FLAT)/bad/scan_en_late.log
 
-scan-enable-timing-func: $(SRAM_LIB) $(SRAM_LEF)
+scan-enable-timing-func: $(SRAM_LIBS) $(SRAM_LEF)
 	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_func_ss_100C_1v60.log,$(call scan_en_environment,ss_100C_1v60,func) SCAN_EN_REPORT=$(FLAT)/scan_en_func_ss_100C_1v60.rpt)
 	-$(call timing_script,scripts/scan_enable_timing.tcl,$(FLAT)/scan_en_func_ff_n40C_1v95.log,$(call scan_en_environment,ff_n40C_1v95,func) SCAN_EN_REPORT=$(FLAT)/scan_en_func_ff_n40C_1v95.rpt)
 
-clock-targets: $(SRAM_LIB) $(SRAM_LEF)
+# the SRAMs' paths at each corner in both modes: read capture, the inputs of
+# both ports, the clock pins' pulse width and period; sram-paths-typical
+# times them with the typical view at every corner, as release 2.0 was
+# timed, for the record of what the corner views change
+SRAM_PATH_RUNS := func_ss_100C_1v60 shift_ss_100C_1v60 func_ff_n40C_1v95 shift_ff_n40C_1v95
+run_corner = $(word 2,$(subst _, ,$(1)))_$(word 3,$(subst _, ,$(1)))_$(word 4,$(subst _, ,$(1)))
+run_mode = $(word 1,$(subst _, ,$(1)))
+.PHONY: sram-paths sram-paths-bad sram-paths-typical
+sram-paths: $(foreach run,$(SRAM_PATH_RUNS),$(FLAT)/sram_$(run).done)
+	@for run in $(SRAM_PATH_RUNS); do grep -q '^PASS' $(FLAT)/sram_$$run.log || { echo "SRAM paths: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
+
+$(FLAT)/sram_%.done: $(SRAM_LIBS) $(SRAM_LEF) FORCE
+	-$(call timing_script,scripts/sram_paths.tcl,$(FLAT)/sram_$*.log,$(call flat_environment,$(call run_corner,$*),$(call run_mode,$*)) SRAM_REPORT=$(FLAT)/sram_$*.rpt SRAM_PATHS=$(FLAT)/sram_$*.paths)
+	@touch $@
+
+# the check must fail with a slow view whose clock pins need 7 ns of pulse
+# width, more than the 6.25 ns phase of core_clk
+sram-paths-bad: $(SRAM_LIBS) $(SRAM_LEF)
+	mkdir -p $(FLAT)/bad
+	sed 's/values("1.9818");/values("7.0000");/' $(call sram_lib,ss_100C_1v60) > $(FLAT)/bad/$(notdir $(call sram_lib,ss_100C_1v60))
+	test $$(grep -c 'values("7.0000");' $(FLAT)/bad/$(notdir $(call sram_lib,ss_100C_1v60))) -eq 4
+	-$(call timing_script,scripts/sram_paths.tcl,$(FLAT)/bad/sram_wide_pulse.log,$(call flat_environment,ss_100C_1v60,func) \
+	  FLAT_SRAM_LIB=$(FLAT)/bad/$(notdir $(call sram_lib,ss_100C_1v60)) SRAM_REPORT=$(FLAT)/bad/sram_wide_pulse.rpt)
+	grep -E "^min_pulse_width worst +-[0-9.]+ ns over 16 SRAM clock pin checks$$" $(FLAT)/bad/sram_wide_pulse.log
+	grep "^FAIL SRAM paths, ss_100C_1v60, func" $(FLAT)/bad/sram_wide_pulse.log
+
+sram-paths-typical: $(SRAM_LIBS) $(SRAM_LEF)
+	for run in $(SRAM_PATH_RUNS); do \
+	  $(MAKE) --no-print-directory $(FLAT)/typical/sram_$$run.log || exit 1; done
+
+$(FLAT)/typical/sram_%.log: FORCE
+	-$(call timing_script,scripts/sram_paths.tcl,$@,$(call flat_environment,$(call run_corner,$*),$(call run_mode,$*)) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_SRAM_TYPICAL=1 SRAM_REPORT=$(FLAT)/typical/sram_$*.rpt SRAM_PATHS=$(FLAT)/typical/sram_$*.paths)
+
+clock-targets: $(SRAM_LIBS) $(SRAM_LEF)
 	$(call timing_script,scripts/clock_targets.tcl,$(FLAT)/clock_targets.log,$(call flat_environment,ss_100C_1v60,func) CLOCK_REPORT=$(FLAT)/clock_targets.rpt)
 
 layout-targets: $(SLICE)/9_final.def $(TOP)/9_final.def
@@ -383,7 +437,7 @@ spare_environment = $(call flat_environment,$(1),$(2)) SPARE_TOP_DEF=$(TOP)/9_fi
 spare-timing: $(foreach run,$(SPARE_RUNS),$(SPARES)/$(run).done)
 	@for run in $(SPARE_RUNS); do grep -q '^PASS' $(SPARES)/$$run.log || { echo "spare timing: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
 
-$(SPARES)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(SPARES)/%.done: $(SRAM_LIBS) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/spare_timing.tcl,$(SPARES)/$*.log,$(call spare_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) SPARE_REPORT=$(SPARES)/$*.rpt)
 	@touch $@
 
@@ -399,7 +453,7 @@ spare_gate_clock = python3 -c "import re,sys; text=open(sys.argv[1]).read(); \
   source=source if source.startswith('net:') else 'net:' + re.search(r'\.CLK\(([^)]*)\)', text[re.search(re.escape(chr(92) + source) + r' +\\(', text).start():]).group(1); \
   open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(' + source[4:] + ')', text[start:end]) + text[end:])" \
   $(TOP_SIGNOFF_RUN)/layout/final.v $(1) $(2)
-spare-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
+spare-timing-bad: $(SRAM_LIBS) $(SRAM_LEF)
 	mkdir -p $(SPARES)/bad
 	$(call spare_gate_clock,$(SPARES)/bad/early_leaf.v,$(SPARE_BAD_LEAF_GATE))
 	! cmp -s $(TOP_SIGNOFF_RUN)/layout/final.v $(SPARES)/bad/early_leaf.v
@@ -457,6 +511,7 @@ signoff:
 	$(MAKE) spare-timing spare-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed spare_timing"; \
 	$(MAKE) scan-flush-slice scan-flush-top SCAN_STAGE=9_final THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_shift"; \
 	$(MAKE) flat-timing clock-targets layout-targets THREADS=$(SIGNOFF_THREADS) || failed="$$failed targets"; \
+	$(MAKE) sram-paths sram-paths-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed sram_paths"; \
 	$(MAKE) scan-enable-timing scan-enable-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_enable"; \
 	$(MAKE) handoff handoff-clock-check model-check model-check-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

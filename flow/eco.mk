@@ -91,13 +91,13 @@ ECO_PATH_RUNS := func_ff_n40C_1v95 shift_ff_n40C_1v95 func_ss_100C_1v60 shift_ss
 eco-paths: $(foreach run,$(ECO_PATH_RUNS),$(ECO_PATHS)/$(run).done)
 	@for run in $(ECO_PATH_RUNS); do grep -q '^PASS' $(ECO_PATHS)/$$run.log || { echo "eco paths: $$run did not pass"; failed=1; }; done; [ -z "$$failed" ]
 
-$(ECO_PATHS)/%.done: $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(ECO_PATHS)/%.done: $(SRAM_LIBS) $(SRAM_LEF) FORCE
 	-$(call timing_script,scripts/eco_paths.tcl,$(ECO_PATHS)/$*.log,$(call eco_paths_environment,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) ECO_PATHS_REPORT=$(ECO_PATHS)/$*.rpt)
 	@touch $@
 
 # the check must fail with the example's spare gate on the clock root's
 # output, some 3 ns ahead of the registers that the spare flop feeds
-eco-paths-bad: $(SRAM_LIB) $(SRAM_LEF)
+eco-paths-bad: $(SRAM_LIBS) $(SRAM_LEF)
 	mkdir -p $(ECO_PATHS)/bad
 	python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index(' spare_region_g01_sdlclkp_2 ('); end=text.index(');', start); \
 	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'\.CLK\([^)]*\)', '.CLK(clock_root_out)', text[start:end]) + text[end:])" \

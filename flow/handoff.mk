@@ -74,9 +74,9 @@ $(HANDOFF_TOP)/netlist/tc_top.v $(HANDOFF_TOP)/netlist/tc_top.pg.v $(HANDOFF_TOP
 # the top's timing model, one corner a session, on that corner's sign-off
 # parasitics and slice view
 $(eval $(call digest_rule,handoff-model,flow/handoff/timing_model.tcl $(call sourced_sdc,constraints/tc_top.views.sdc)))
-HANDOFF_MODEL_ENV := HANDOFF_DB=$(RELEASE_TOP)/9_final.odb HANDOFF_SDC=constraints/tc_top.views.sdc SLICE_VIEWS=$(SLICE_VIEWS) SRAM_LIB=$(SRAM_LIB)
-$(HANDOFF_TOP)/lib/tc_top_%.lib: $(RELEASE_TOP)/9_final.def $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_VIEWS)/tc_slice_%.lib $(SRAM_LIB) $(call digest,handoff-model)
-	$(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_RUN)/tc_top,model_$*,$(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(RELEASE_TOP_SIGNOFF)/parasitics/$*.spef)
+HANDOFF_MODEL_ENV := HANDOFF_DB=$(RELEASE_TOP)/9_final.odb HANDOFF_SDC=constraints/tc_top.views.sdc SLICE_VIEWS=$(SLICE_VIEWS)
+$(HANDOFF_TOP)/lib/tc_top_%.lib: $(RELEASE_TOP)/9_final.def $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_VIEWS)/tc_slice_%.lib $(SRAM_LIBS) $(call digest,handoff-model)
+	$(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_RUN)/tc_top,model_$*,$(HANDOFF_MODEL_ENV) SRAM_LIB=$(call sram_lib,$*) HANDOFF_CORNER=$* HANDOFF_SPEF=$(RELEASE_TOP_SIGNOFF)/parasitics/$*.spef)
 	mkdir -p $(@D)
 	mv $(HANDOFF_RUN)/tc_top/tc_top_$*.lib $@
 
@@ -168,7 +168,7 @@ model_check_figures = $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/des
 
 $(MODEL_CHECK)/design_%.txt: TOP_SIGNOFF_RUN = $(RELEASE_TOP_SIGNOFF)
 $(MODEL_CHECK)/design_%.txt: $(RELEASE_TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF_RUN)/layout/final.v \
-  $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_SIGNOFF_RUN)/parasitics/%.spef $(SRAM_LIB) $(SRAM_LEF) \
+  $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef $(SLICE_SIGNOFF_RUN)/parasitics/%.spef $(SRAM_LIBS) $(SRAM_LEF) \
   scripts/model_check.tcl scripts/flat_design.tcl $(call sourced_sdc,constraints/tc_top.views.sdc)
 	$(call timing_script,scripts/model_check.tcl,$(MODEL_CHECK)/design_$*.log,$(call flat_environment,$*,views) MODEL_FIGURES=$@.new)
 	mv $@.new $@

@@ -25,6 +25,7 @@ bad_floorplan_fails() {
       --floorplan-def tests/cases/floorplan_bad.def --settings flow/slice/settings.tcl > build/floorplan_bad.log
 }
 
+step "SRAM views with one corner's cell Liberty missing" make sram-views-bad
 step "slice synthesis" make synth-slice
 step "slice floorplan" make floorplan-slice
 step "slice placement" make place-slice

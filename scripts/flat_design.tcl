@@ -63,6 +63,23 @@ run_step "libraries" {
   read_liberty [input_file FLAT_SRAM_LIB]
 }
 
+# the SRAM's view must be the corner's own, never the typical one at
+# another corner: its library is named for its corner
+set sram_library [lindex [split [get_full_name [lindex [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8] 0]] /] 0]
+set sram_corner [expr {$corner eq "tt_025C_1v80" ? "TT_1p8V_25C_lib" : $corner}]
+# FLAT_SRAM_TYPICAL takes the typical view at every corner, as release 2.0
+# was timed, for the record of what the corner views change; no check
+# that judges a layout sets it
+if {[info exists ::env(FLAT_SRAM_TYPICAL)] && $::env(FLAT_SRAM_TYPICAL) eq "1"} {
+  set sram_corner TT_1p8V_25C_lib
+  note "SRAM view typical at corner $corner, as release 2.0 was timed (a record, not a check)"
+}
+if {![string match "*_$sram_corner" $sram_library]} {
+  note "FAIL the SRAM view's library $sram_library is not named for corner $corner"
+  finish 2
+}
+note "SRAM view $sram_library"
+
 # one level from its own database, timed on placement estimates
 set top_spef ""
 set slice_spef ""

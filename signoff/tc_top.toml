@@ -6,10 +6,13 @@ design = "designs/tc_top.json"
 top_build = "build/tc_top"
 
 # the layout's copy of the SRAM's LEF gives its inputs a gate area for the
-# antenna check (flow/common/sram_views.py)
+# antenna check, and the macro is timed at each corner with a view of its
+# own, named by the corner's full name, which flow/common/sram_views.py
+# derives from the typical one (the specification, Buffer)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { ss_100C_1v60 = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", tt_025C_1v80 = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
 name = ["u_stream.u_buffer.u_sram*.u_macro/addr0*", "u_stream.u_buffer.u_sram*.u_macro/addr1*", "u_stream.u_buffer.u_sram*.u_macro/wmask0*"]

@@ -4,6 +4,11 @@ set corner $::env(HANDOFF_CORNER)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(SLICE_VIEWS)/tc_slice_$corner.lib
 read_liberty $::env(SRAM_LIB)
+# the SRAM's view must be the corner's own: its library is named for it
+set sram_library [lindex [split [get_full_name [lindex [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8] 0]] /] 0]
+if {![string match "*_[expr {$corner eq "tt_025C_1v80" ? "TT_1p8V_25C_lib" : $corner}]" $sram_library]} {
+  error "the SRAM view's library $sram_library is not named for corner $corner"
+}
 read_db $::env(HANDOFF_DB)
 set design [[ord::get_db_block] getName]
 
