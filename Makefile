@@ -514,6 +514,7 @@ signoff:
 	$(MAKE) sram-paths sram-paths-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed sram_paths"; \
 	$(MAKE) scan-enable-timing scan-enable-timing-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed scan_enable"; \
 	$(MAKE) handoff handoff-clock-check model-check model-check-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed handoff"; \
+	$(MAKE) -j$(SIGNOFF_THREADS) handoff-sdc-check handoff-sdc-check-bad THREADS=$(SIGNOFF_THREADS) || failed="$$failed handoff_sdc"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

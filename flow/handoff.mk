@@ -10,6 +10,35 @@ sourced_sdc = $(foreach file,$(1),$(file) $(call sourced_sdc,$(addprefix $(dir $
 HANDOFF_SLICE_SDC := $(sort $(call sourced_sdc,$(call mode_sdc,tc_slice) constraints/tc_slice.views.sdc))
 HANDOFF_TOP_SDC := $(sort $(call sourced_sdc,$(call mode_sdc,tc_top) constraints/tc_top.views.sdc constraints/tc_top.flow.sdc))
 
+# Plain constraints of the hand-off, one file a level, mode and corner: the
+# modes func and shift that sign-off times, the views SDC that the timing
+# views are written from and, at the top, the layout's SDC that the clock
+# view runs with. Each is written by sign-off's own timer in a session with
+# one corner on the sign-off database and parasitics, with the source
+# constraints loaded as sign-off loads them, and sources nothing.
+SIGN_OFF_TIMER ?= openroad -no_splash -no_init -threads 1 -exit
+HANDOFF_SDC_CORNERS := $(SLICE_CORNERS)
+HANDOFF_SDC_MODES_tc_slice := func shift views
+HANDOFF_SDC_MODES_tc_top := func shift views flow
+handoff_sdc_files = $(foreach mode,$(HANDOFF_SDC_MODES_$(1)),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(1)/sdc/$(1).$(mode).$(corner).sdc))
+dot_word = $(word $(2),$(subst ., ,$(1)))
+kit_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+level_libs_tc_slice = $(call kit_lib,$(1))
+level_libs_tc_top = $(call kit_lib,$(1)) $(call sram_lib,$(1)) $(SLICE_VIEWS)/tc_slice_$(1).lib
+# level, sign-off run of the level; the stem is MODE.CORNER
+define write_handoff_sdc
+mkdir -p $(@D) $(HANDOFF_RUN)/sdc
+SDC_LEVEL=$(1) SDC_MODE=$(call dot_word,$*,1) SDC_CORNER=$(call dot_word,$*,2) SDC_SOURCES=constraints/$(1).$(call dot_word,$*,1).sdc \
+  SDC_DB=$(2)/layout/final.odb SDC_SPEF=$(2)/parasitics/$(call dot_word,$*,2).spef \
+  SDC_LIBS="$(call level_libs_$(1),$(call dot_word,$*,2))" SDC_ROOT=$(CURDIR) SDC_OUT=$@ \
+  $(SIGN_OFF_TIMER) flow/handoff/write_sdc.tcl > $(HANDOFF_RUN)/sdc/$(1).$*.log 2>&1 || { tail -5 $(HANDOFF_RUN)/sdc/$(1).$*.log; exit 1; }
+tail -1 $(HANDOFF_RUN)/sdc/$(1).$*.log
+endef
+
+$(SIGNOFF_OUT)/%/layout/final.odb:
+	@echo "handoff: $@ is missing, so sign-off must run first" >&2
+	@exit 1
+
 define copy_view
 mkdir -p $(@D)
 cp $< $@
@@ -26,7 +55,7 @@ HANDOFF_SLICE_FILES := $(HANDOFF_SLICE)/gds/tc_slice.gds $(HANDOFF_SLICE)/lef/tc
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/lib/tc_slice_$(corner).lib) \
   $(HANDOFF_SLICE)/netlist/tc_slice.v $(HANDOFF_SLICE)/netlist/tc_slice.pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/spef/tc_slice_$(corner).spef) \
-  $(patsubst constraints/%,$(HANDOFF_SLICE)/sdc/%,$(HANDOFF_SLICE_SDC)) \
+  $(call handoff_sdc_files,tc_slice) \
   $(HANDOFF_SLICE)/spares/spares.txt
 
 $(HANDOFF_SLICE)/gds/tc_slice.gds: $(SLICE)/tc_slice.gds
@@ -47,8 +76,10 @@ $(HANDOFF_SLICE)/netlist/tc_slice.v $(HANDOFF_SLICE)/netlist/tc_slice.pg.v &: $(
 $(HANDOFF_SLICE)/spef/tc_slice_%.spef: $(SIGNOFF_OUT)/tc_slice/parasitics/%.spef
 	$(copy_view)
 
-$(HANDOFF_SLICE)/sdc/%: constraints/%
-	$(copy_view)
+$(HANDOFF_SLICE)/sdc/tc_slice.%.sdc: $(SIGNOFF_OUT)/tc_slice/layout/final.odb $(foreach corner,$(HANDOFF_SDC_CORNERS),$(SIGNOFF_OUT)/tc_slice/parasitics/$(corner).spef) \
+  flow/handoff/write_sdc.tcl $(HANDOFF_SLICE_SDC)
+	$(call write_handoff_sdc,tc_slice,$(SIGNOFF_OUT)/tc_slice)
+
 
 # top
 HANDOFF_TOP := $(HANDOFF)/tc_top
@@ -58,7 +89,8 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP)/gds/tc_top.gds $(HANDOFF_TOP)/lef/tc_top.lef
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/lib/tc_top_$(corner).lib) \
   $(HANDOFF_TOP)/netlist/tc_top.v $(HANDOFF_TOP)/netlist/tc_top.pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/spef/tc_top_$(corner).spef) \
-  $(patsubst constraints/%,$(HANDOFF_TOP)/sdc/%,$(HANDOFF_TOP_SDC)) \
+  $(call handoff_sdc_files,tc_top) \
+  $(addprefix $(HANDOFF_TOP)/sram/,$(notdir $(SRAM_LIBS) $(SRAM_LEF))) \
   $(addprefix $(HANDOFF_TOP)/clock/,$(HANDOFF_CLOCK_FILES)) \
   $(HANDOFF_TOP)/spares/spares.txt
 
@@ -83,7 +115,11 @@ $(HANDOFF_TOP)/lib/tc_top_%.lib: $(RELEASE_TOP)/9_final.def $(RELEASE_TOP_SIGNOF
 $(HANDOFF_TOP)/spef/tc_top_%.spef: $(RELEASE_TOP_SIGNOFF)/parasitics/%.spef
 	$(copy_view)
 
-$(HANDOFF_TOP)/sdc/%: constraints/%
+$(HANDOFF_TOP)/sdc/tc_top.%.sdc: $(RELEASE_TOP_SIGNOFF)/layout/final.odb $(foreach corner,$(HANDOFF_SDC_CORNERS),$(RELEASE_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+  $(SRAM_LIBS) $(foreach corner,$(HANDOFF_SDC_CORNERS),$(SLICE_VIEWS)/tc_slice_$(corner).lib) flow/handoff/write_sdc.tcl $(HANDOFF_TOP_SDC)
+	$(call write_handoff_sdc,tc_top,$(RELEASE_TOP_SIGNOFF))
+
+$(HANDOFF_TOP)/sram/%: $(VIEWS)/%
 	$(copy_view)
 
 # the clock view runs on its own from the placed top, the views of the
@@ -189,3 +225,65 @@ model-check-bad: $(model_check_models) $(model_check_figures)
 	! python3 scripts/model_check.py --corner ss_100C_1v60 $(MODEL_CHECK)/bad/tc_top_ss_100C_1v60.lib $(MODEL_CHECK)/design_ss_100C_1v60.txt \
 	  --bound-ps $(MODEL_CHECK_BOUND_PS) --report $(MODEL_CHECK)/bad/model_check.rpt
 	grep "^FAIL ss_100C_1v60 hwrite setup" $(MODEL_CHECK)/bad/model_check.rpt
+
+# The hand-off's plain constraints against the source ones. At each corner
+# in both modes, each routed level is timed twice by sign-off's timer: once
+# in a folder that holds nothing but a copy of the hand-off and the check's
+# script, with the PDK and the platform, the sign-off installation hidden
+# from the session, using the delivered file; and once with the source
+# constraints loaded as sign-off loads them, on the sign-off database. The
+# worst setup and hold of each port group and of the SRAMs' paths must
+# agree within 1 ps, and the numbers of timed, excepted and unconstrained
+# endpoints must be equal.
+HANDOFF_SDC_CHECK ?= $(BUILD)/handoff_sdc_check
+HANDOFF_SDC_BOUND_PS := 1
+HANDOFF_SDC_RUNS := $(foreach level,tc_slice tc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_SDC_ALONE := $(HANDOFF_SDC_CHECK)/alone
+alone_libs_tc_slice = $(call kit_lib,$(1))
+alone_libs_tc_top = $(call kit_lib,$(1)) handoff/tc_top/sram/$(notdir $(call sram_lib,$(1))) handoff/tc_slice/lib/tc_slice_$(1).lib
+alone_lefs_tc_slice = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+alone_lefs_tc_top = $(alone_lefs_tc_slice) handoff/tc_top/sram/$(notdir $(SRAM_LEF)) handoff/tc_slice/lef/tc_slice.lef
+# the delivered file's leg, inside the hand-off's folder: level, mode,
+# corner, SDC, figures, log
+define alone_leg
+( cd $(HANDOFF_SDC_ALONE) && unshare -m sh -c 'mount -t tmpfs hidden /opt/signoff && test ! -e /opt/signoff/sdc.tcl && exec "$$@"' leg \
+  env CHECK_LEG=delivered CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FIGURES=$(5) \
+  CHECK_NETLIST=handoff/$(1)/netlist/$(1).v CHECK_SPEF=handoff/$(1)/spef/$(1)_$(3).spef \
+  CHECK_LIBS="$(call alone_libs_$(1),$(3))" CHECK_LEFS="$(alone_lefs_$(1))" \
+  $(SIGN_OFF_TIMER) handoff_sdc_check.tcl > $(6) 2>&1 )
+endef
+.PHONY: handoff-sdc-check handoff-sdc-check-bad handoff-sdc-alone
+handoff-sdc-alone: $(HANDOFF)/manifest.txt scripts/handoff_sdc_check.tcl
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_ALONE)/handoff $(HANDOFF_SDC_ALONE)/runs $(HANDOFF_SDC_CHECK)/source
+	cp -r $(HANDOFF)/tc_slice $(HANDOFF)/tc_top $(HANDOFF)/manifest.txt $(HANDOFF_SDC_ALONE)/handoff
+	cp scripts/handoff_sdc_check.tcl $(HANDOFF_SDC_ALONE)
+	@if grep -lE '^[[:space:]]*source[[:space:]]' $(HANDOFF_SDC_ALONE)/handoff/*/sdc/*.sdc; then echo "handoff: a delivered SDC sources a file"; exit 1; fi
+
+$(HANDOFF_SDC_ALONE)/runs/%.txt: handoff-sdc-alone
+	$(call alone_leg,$(call dot_word,$*,1),$(call dot_word,$*,2),$(call dot_word,$*,3),handoff/$(call dot_word,$*,1)/sdc/$*.sdc,runs/$*.txt,runs/$*.log) \
+	  || { tail -3 $(HANDOFF_SDC_ALONE)/runs/$*.log; exit 1; }
+
+$(HANDOFF_SDC_CHECK)/source/%.txt: handoff-sdc-alone
+	CHECK_LEG=source CHECK_LEVEL=$(call dot_word,$*,1) CHECK_MODE=$(call dot_word,$*,2) CHECK_CORNER=$(call dot_word,$*,3) CHECK_FIGURES=$@ \
+	  CHECK_DB=$(SIGNOFF_OUT)/$(call dot_word,$*,1)/layout/final.odb CHECK_SPEF=$(SIGNOFF_OUT)/$(call dot_word,$*,1)/parasitics/$(call dot_word,$*,3).spef \
+	  CHECK_LIBS="$(call level_libs_$(call dot_word,$*,1),$(call dot_word,$*,3))" CHECK_ROOT=$(CURDIR) \
+	  CHECK_SOURCES=constraints/$(call dot_word,$*,1).$(call dot_word,$*,2).sdc \
+	  $(SIGN_OFF_TIMER) scripts/handoff_sdc_check.tcl > $(HANDOFF_SDC_CHECK)/source/$*.log 2>&1 \
+	  || { tail -3 $(HANDOFF_SDC_CHECK)/source/$*.log; exit 1; }
+
+handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt)
+	python3 scripts/handoff_sdc_compare.py --bound-ps $(HANDOFF_SDC_BOUND_PS) --report $(HANDOFF_SDC_CHECK)/check.rpt \
+	  $(foreach run,$(HANDOFF_SDC_RUNS),--run $(run) $(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt)
+
+# The check must fail on a file that still sources the sign-off
+# installation, and on the slow corner's file timed at the fast corner.
+handoff-sdc-check-bad: handoff-sdc-check
+	mkdir -p $(HANDOFF_SDC_ALONE)/bad
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_SDC_ALONE)/handoff/tc_top/sdc/tc_top.func.ss_100C_1v60.sdc; } > $(HANDOFF_SDC_ALONE)/bad/sources.sdc
+	! $(call alone_leg,tc_top,func,ss_100C_1v60,bad/sources.sdc,bad/sources.txt,bad/sources.log)
+	grep -E 'FAIL delivered constraints bad/sources.sdc: .*couldn.t read file "/opt/signoff/sdc.tcl"' $(HANDOFF_SDC_ALONE)/bad/sources.log
+	$(call alone_leg,tc_top,func,ff_n40C_1v95,handoff/tc_top/sdc/tc_top.func.ss_100C_1v60.sdc,bad/other_corner.txt,bad/other_corner.log)
+	! python3 scripts/handoff_sdc_compare.py --bound-ps $(HANDOFF_SDC_BOUND_PS) --report $(HANDOFF_SDC_ALONE)/bad/other_corner.rpt \
+	  --run tc_top.func.ff_n40C_1v95 $(HANDOFF_SDC_ALONE)/bad/other_corner.txt $(HANDOFF_SDC_CHECK)/source/tc_top.func.ff_n40C_1v95.txt
+	grep '^FAIL tc_top.func.ff_n40C_1v95 ' $(HANDOFF_SDC_ALONE)/bad/other_corner.rpt

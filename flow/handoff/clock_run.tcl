@@ -13,7 +13,9 @@ source $flow_dir/libraries.tcl
 
 # placed top, as the tree step starts from it
 read_def $flow_dir/5_place.def
-read_sdc $handoff/tc_top/sdc/tc_top.flow.sdc
+# the layout's constraints as the hand-off carries them, plain and resolved at
+# the slow corner, at which the tree is built
+read_sdc $handoff/tc_top/sdc/tc_top.flow.ss_100C_1v60.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
