@@ -244,12 +244,12 @@ alone_libs_tc_top = $(call kit_lib,$(1)) handoff/tc_top/sram/$(notdir $(call sra
 alone_lefs_tc_slice = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 alone_lefs_tc_top = $(alone_lefs_tc_slice) handoff/tc_top/sram/$(notdir $(SRAM_LEF)) handoff/tc_slice/lef/tc_slice.lef
 # the delivered file's leg, inside the hand-off's folder: level, mode,
-# corner, SDC, figures, log
+# corner, SDC, figures, log, and libraries in place of the hand-off's
 define alone_leg
 ( cd $(HANDOFF_SDC_ALONE) && unshare -m sh -c 'mount -t tmpfs hidden /opt/signoff && test ! -e /opt/signoff/sdc.tcl && exec "$$@"' leg \
   env CHECK_LEG=delivered CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FIGURES=$(5) \
   CHECK_NETLIST=handoff/$(1)/netlist/$(1).v CHECK_SPEF=handoff/$(1)/spef/$(1)_$(3).spef \
-  CHECK_LIBS="$(call alone_libs_$(1),$(3))" CHECK_LEFS="$(alone_lefs_$(1))" \
+  CHECK_LIBS="$(if $(7),$(7),$(call alone_libs_$(1),$(3)))" CHECK_LEFS="$(alone_lefs_$(1))" \
   $(SIGN_OFF_TIMER) handoff_sdc_check.tcl > $(6) 2>&1 )
 endef
 .PHONY: handoff-sdc-check handoff-sdc-check-bad handoff-sdc-alone
@@ -272,12 +272,30 @@ $(HANDOFF_SDC_CHECK)/source/%.txt: handoff-sdc-alone
 	  $(SIGN_OFF_TIMER) scripts/handoff_sdc_check.tcl > $(HANDOFF_SDC_CHECK)/source/$*.log 2>&1 \
 	  || { tail -3 $(HANDOFF_SDC_CHECK)/source/$*.log; exit 1; }
 
-handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt)
+# The SRAM's derate is set on the macro instances, so it holds with a view
+# of the macro whose library has another name, as a characterized view
+# would: the top at ss_100C_1v60 in mode func, timed with a copy of the
+# slow view renamed, must agree with the source constraints too.
+HANDOFF_SDC_RENAMED := renamed/$(notdir $(call sram_lib,ss_100C_1v60))
+$(HANDOFF_SDC_ALONE)/renamed/tc_top.func.ss_100C_1v60.txt: handoff-sdc-alone
+	mkdir -p $(@D)
+	sed '1s/^library ([^)]*)/library (characterized_ss_100C_1v60)/' $(HANDOFF_SDC_ALONE)/handoff/tc_top/sram/$(notdir $(call sram_lib,ss_100C_1v60)) \
+	  > $(HANDOFF_SDC_ALONE)/$(HANDOFF_SDC_RENAMED)
+	grep -q '^library (characterized_ss_100C_1v60)' $(HANDOFF_SDC_ALONE)/$(HANDOFF_SDC_RENAMED)
+	$(call alone_leg,tc_top,func,ss_100C_1v60,handoff/tc_top/sdc/tc_top.func.ss_100C_1v60.sdc,renamed/tc_top.func.ss_100C_1v60.txt,renamed/tc_top.func.ss_100C_1v60.log,\
+	  $(call kit_lib,ss_100C_1v60) $(HANDOFF_SDC_RENAMED) handoff/tc_slice/lib/tc_slice_ss_100C_1v60.lib) \
+	  || { tail -3 $(HANDOFF_SDC_ALONE)/renamed/tc_top.func.ss_100C_1v60.log; exit 1; }
+
+handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt) \
+  $(HANDOFF_SDC_ALONE)/renamed/tc_top.func.ss_100C_1v60.txt
 	python3 scripts/handoff_sdc_compare.py --bound-ps $(HANDOFF_SDC_BOUND_PS) --report $(HANDOFF_SDC_CHECK)/check.rpt \
-	  $(foreach run,$(HANDOFF_SDC_RUNS),--run $(run) $(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt)
+	  $(foreach run,$(HANDOFF_SDC_RUNS),--run $(run) $(HANDOFF_SDC_ALONE)/runs/$(run).txt $(HANDOFF_SDC_CHECK)/source/$(run).txt) \
+	  --run tc_top.func.ss_100C_1v60.renamed_sram_view $(HANDOFF_SDC_ALONE)/renamed/tc_top.func.ss_100C_1v60.txt $(HANDOFF_SDC_CHECK)/source/tc_top.func.ss_100C_1v60.txt
 
 # The check must fail on a file that still sources the sign-off
-# installation, and on the slow corner's file timed at the fast corner.
+# installation, on the slow corner's file timed at the fast corner, and on
+# a file that sets the SRAM's derate on its library cell, as the timer
+# writes it, timed with the renamed view, which the derate then misses.
 handoff-sdc-check-bad: handoff-sdc-check
 	mkdir -p $(HANDOFF_SDC_ALONE)/bad
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_SDC_ALONE)/handoff/tc_top/sdc/tc_top.func.ss_100C_1v60.sdc; } > $(HANDOFF_SDC_ALONE)/bad/sources.sdc
@@ -287,3 +305,11 @@ handoff-sdc-check-bad: handoff-sdc-check
 	! python3 scripts/handoff_sdc_compare.py --bound-ps $(HANDOFF_SDC_BOUND_PS) --report $(HANDOFF_SDC_ALONE)/bad/other_corner.rpt \
 	  --run tc_top.func.ff_n40C_1v95 $(HANDOFF_SDC_ALONE)/bad/other_corner.txt $(HANDOFF_SDC_CHECK)/source/tc_top.func.ff_n40C_1v95.txt
 	grep '^FAIL tc_top.func.ff_n40C_1v95 ' $(HANDOFF_SDC_ALONE)/bad/other_corner.rpt
+	sed 's|^\(set_timing_derate -cell_delay .*\)\[get_cells {u_stream[^]]*}\]$$|\1[get_lib_cells {$(basename $(notdir $(call sram_lib,ss_100C_1v60)))/$(SRAM)}]|' \
+	  $(HANDOFF_SDC_ALONE)/handoff/tc_top/sdc/tc_top.func.ss_100C_1v60.sdc > $(HANDOFF_SDC_ALONE)/bad/library_cell_derate.sdc
+	test $$(grep -c '^set_timing_derate -cell_delay .*get_lib_cells' $(HANDOFF_SDC_ALONE)/bad/library_cell_derate.sdc) -eq 2
+	-$(call alone_leg,tc_top,func,ss_100C_1v60,bad/library_cell_derate.sdc,bad/library_cell_derate.txt,bad/library_cell_derate.log,\
+	  $(call kit_lib,ss_100C_1v60) $(HANDOFF_SDC_RENAMED) handoff/tc_slice/lib/tc_slice_ss_100C_1v60.lib)
+	! python3 scripts/handoff_sdc_compare.py --bound-ps $(HANDOFF_SDC_BOUND_PS) --report $(HANDOFF_SDC_ALONE)/bad/library_cell_derate.rpt \
+	  --run tc_top.func.ss_100C_1v60 $(HANDOFF_SDC_ALONE)/bad/library_cell_derate.txt $(HANDOFF_SDC_CHECK)/source/tc_top.func.ss_100C_1v60.txt
+	grep '^FAIL tc_top.func.ss_100C_1v60 sram_read_capture setup' $(HANDOFF_SDC_ALONE)/bad/library_cell_derate.rpt
