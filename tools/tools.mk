@@ -24,11 +24,12 @@ tools/check_layout_log.sh $(2)/$(3).log
 endef
 
 # layout step run inside a folder of its own, so that the script finds no
-# file of the checkout: folder, script, log name, further environment
+# file of the checkout: folder, script, log name, further environment, and
+# a command that the step runs under
 define layout_in
 mkdir -p $(1)/reports
 cd $(abspath $(1)) && RESULTS_DIR=. REPORTS_DIR=reports $(4) \
-$(LAYPNR) -threads $(THREADS) -exit $(2) > $(3).log 2>&1 || { tail -20 $(abspath $(1))/$(3).log; exit 1; }
+$(5) $(LAYPNR) -threads $(THREADS) -exit $(2) > $(3).log 2>&1 || { tail -20 $(abspath $(1))/$(3).log; exit 1; }
 tools/check_layout_log.sh $(1)/$(3).log
 endef
 
