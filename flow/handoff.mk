@@ -178,7 +178,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	cat $@
 
 # The clock view runs once from a copy of the hand-off, in a folder that
-# holds nothing else, and its taps are compared with the routed tree's and
+# holds nothing else, with the sign-off installation hidden, and its taps
+# are compared with the routed tree's and
 # with the tree step's database, reported again with the same estimates.
 HANDOFF_CLOCK_CHECK ?= $(BUILD)/handoff_clock_check
 .PHONY: handoff-clock-check
@@ -186,7 +187,7 @@ handoff-clock-check: $(HANDOFF)/manifest.txt $(TOP)/6_cts.odb
 	rm -rf $(HANDOFF_CLOCK_CHECK)
 	mkdir -p $(HANDOFF_CLOCK_CHECK)/handoff
 	cp -r $(HANDOFF)/tc_slice $(HANDOFF)/tc_top $(HANDOFF)/manifest.txt $(HANDOFF_CLOCK_CHECK)/handoff
-	$(call layout_in,$(HANDOFF_CLOCK_CHECK)/run,../handoff/tc_top/clock/clock_run.tcl,clock_run,THREADS=$(THREADS))
+	$(call layout_in,$(HANDOFF_CLOCK_CHECK)/run,../handoff/tc_top/clock/clock_run.tcl,clock_run,THREADS=$(THREADS),$(SIGNOFF_HIDDEN))
 	$(call layout,flow/handoff/clock_report.tcl,$(HANDOFF_CLOCK_CHECK)/tree_step,clock_report,$(TOP_ENV) CLOCK_DB=$(TOP)/6_cts.odb)
 	python3 scripts/clock_view_check.py --handoff-taps $(HANDOFF_CLOCK_CHECK)/handoff/tc_top/clock/clock_taps.txt \
 	  --flow-taps $(HANDOFF_CLOCK_CHECK)/tree_step/reports/clock_taps.txt --run-taps $(HANDOFF_CLOCK_CHECK)/run/reports/clock_taps.txt \
@@ -243,11 +244,12 @@ alone_libs_tc_slice = $(call kit_lib,$(1))
 alone_libs_tc_top = $(call kit_lib,$(1)) handoff/tc_top/sram/$(notdir $(call sram_lib,$(1))) handoff/tc_slice/lib/tc_slice_$(1).lib
 alone_lefs_tc_slice = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 alone_lefs_tc_top = $(alone_lefs_tc_slice) handoff/tc_top/sram/$(notdir $(SRAM_LEF)) handoff/tc_slice/lef/tc_slice.lef
+# hides the sign-off installation from the command that follows it
+SIGNOFF_HIDDEN := unshare -m sh -c 'mount -t tmpfs hidden /opt/signoff && test ! -e /opt/signoff/sdc.tcl && exec "$$@"' hidden
 # the delivered file's leg, inside the hand-off's folder: level, mode,
 # corner, SDC, figures, log, and libraries in place of the hand-off's
 define alone_leg
-( cd $(HANDOFF_SDC_ALONE) && unshare -m sh -c 'mount -t tmpfs hidden /opt/signoff && test ! -e /opt/signoff/sdc.tcl && exec "$$@"' leg \
-  env CHECK_LEG=delivered CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FIGURES=$(5) \
+( cd $(HANDOFF_SDC_ALONE) && $(SIGNOFF_HIDDEN) env CHECK_LEG=delivered CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FIGURES=$(5) \
   CHECK_NETLIST=handoff/$(1)/netlist/$(1).v CHECK_SPEF=handoff/$(1)/spef/$(1)_$(3).spef \
   CHECK_LIBS="$(if $(7),$(7),$(call alone_libs_$(1),$(3)))" CHECK_LEFS="$(alone_lefs_$(1))" \
   $(SIGN_OFF_TIMER) handoff_sdc_check.tcl > $(6) 2>&1 )
