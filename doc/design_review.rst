@@ -450,3 +450,72 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        ``make check-guards-bad`` sees the stimulus's own check fail on a
        copy of the testbench whose first-cycle ``fast_bcr`` lands on
        crossing 0.
+   * - DR-39
+     - high
+     - One resolved SDC cannot stand for every corner: ``at_mean_arrival``
+       picks the register nearest the mean clock arrival of the session's
+       corners, so the ss and ff sessions pick different registers, and a
+       file written once moves every port budget at the other corner, while
+       the block's worst hold sits on a port path. A comparison of the worst
+       slack alone also passes when a port group that is not the worst has
+       moved.
+     - One plain SDC a level, mode and corner, written by sign-off's timer
+       in a one-corner session on the sign-off database and parasitics.
+       The check times the source constraints as sign-off loads them and
+       compares the worst setup and hold of each port group and of the
+       SRAMs' paths within 1 ps, with endpoint counts.
+     - ``make handoff-sdc-check`` at every corner in both modes, every
+       figure equal on release 2.0's layout (``runs/handoff_sdc.rst``);
+       ``make handoff-sdc-check-bad`` fails on a file that sources the
+       installation and on the slow corner's file timed at ff (13 figures
+       apart, up to 8.2 ps; the block's worst hold 2.5 ps too kind).
+   * - DR-40
+     - medium
+     - With scaled views for sign-off only, a check that reads just the
+       hand-off would time both legs with the typical view and agree, while
+       the read capture would be optimistic at ss; and the timer writes the
+       SRAM derate's library cell as LIBRARY/CELL, which a characterized
+       view would not match, so the derate would drop silently.
+     - The hand-off carries the three SRAM views, each library named for
+       its corner, and the written SDC sets the SRAM's derate on the macro
+       instances.
+     - ``make handoff-sdc-check``: its delivered leg reads the hand-off's
+       SRAM views and compares the SRAMs' paths with the source
+       constraints at each corner, and a run with the slow view under
+       another library name agrees; ``make handoff-sdc-check-bad`` fails on
+       a file with the derate on the library cell, timed with that view
+       (read capture setup 39 ps apart).
+   * - DR-41
+     - medium
+     - The planned ratios did not cover what they claimed: the kit's fall
+       arcs reach 2.59 at ss and 0.617 at ff, the flops' setup grows 2.9
+       times and their pulse width 5 times at ss and their hold gets harder
+       at ff, while the SRAM's derate covers cell delay only; over whole
+       tables a ratio is undefined or absurd (23.8).
+     - Ratios at the entry nearest the SRAM pins' slew and load, rise and
+       fall, skipping typical entries under 0.01 ns; delay and transition
+       by the largest delay ratio at ss and the smallest at ff; setup and
+       recovery by the flops' setup ratio and pulse width and period by
+       their pulse-width ratio at ss; hold by the flops' hold ratio at ff
+       where harder; no check eased.
+     - ``flow/common/sram_views.py`` prints each ratio with its cell, arc
+       and entry (``runs/sram_views.rst``: 2.022, 2.275 and 2.213 at ss,
+       0.642 and 0.553 at ff); sign-off's timing group and flat timing
+       with the views pass on release 2.0's layout, and ``make sram-paths``
+       gives the SRAMs' paths at each corner.
+   * - DR-42
+     - low
+     - A ``[[macro]]`` entry without a view for one corner, or with a
+       misspelt key, falls back to the typical view without an error,
+       while the project's scripts take that corner's file by path, so the
+       two would judge one corner with different views.
+     - All three views named by their full corner names in
+       ``signoff/tc_top.toml``; the generator fails unless it writes all
+       three; the project's timing scripts take the same three files by
+       the corner's name and fail on a view whose library is not named for
+       the corner.
+     - sign-off's macros (11 items) and corners checks pass, and its
+       timing sessions read ``..._ss_100C_1v60.lib`` at ss and
+       ``..._ff_n40C_1v95.lib`` at ff (``runs/sram_views.rst``); ``make
+       sram-views-bad`` in ``make check`` fails with the kit's ff Liberty
+       missing.

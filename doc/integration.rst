@@ -145,20 +145,59 @@ lists them with their sizes and MD5 sums in ``manifest.txt``:
    * - Liberty
      - one file a corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each
        written from the views SDC with that corner alone loaded, with the
-       insertion of the block's own tree. The top's models rest on the
-       SRAM's typical view.
+       insertion of the block's own tree. Each of the top's models is timed
+       with that corner's SRAM view.
    * - netlist
      - the final gate netlist, without and with supply pins
    * - SPEF
      - the sign-off extraction, one file a corner
    * - SDC
-     - the constraints of ``func`` and ``shift``, the views SDC, at the top
-       the layout's SDC (``tc_top.flow.sdc``), and the files that they
-       source
+     - plain constraints, one file a mode and corner with the corner in its
+       name: ``LEVEL.func.CORNER.sdc`` and ``LEVEL.shift.CORNER.sdc`` (the
+       modes that sign-off times), ``LEVEL.views.CORNER.sdc`` (the views
+       SDC) and, at the top, ``tc_top.flow.CORNER.sdc`` (the layout's SDC),
+       for the three corners; each sources nothing (see Hand-off SDC)
+   * - SRAM (top)
+     - the SRAM's views of the three corners and its LEF, the run-time
+       copies that sign-off and every timing script of the project read
+       (see SRAM timing view)
    * - clock
      - the clock view of the top: the H-tree and balance scripts with every
        script that they source, the placed top as DEF, a run script and the
        tap report of the routed tree
+
+Hand-off SDC
+------------
+
+The source constraints under ``constraints/`` count port budgets from the
+clock's mean arrival at the registers with ``at_mean_arrival``, a
+procedure of the sign-off installation (``/opt/signoff/sdc.tcl``) that
+picks a register near that mean in the session that reads them. The
+register differs by corner, so the hand-off carries one plain file a
+level, mode and corner instead of the source files. Each is written by
+sign-off's timer in a session with that corner alone, on the sign-off
+database, views and parasitics, with the source constraints loaded as
+sign-off loads them, and holds every reference pin and value resolved for
+that corner; at the top in mode ``func`` the core ports count from
+``u_stream.u_packer.pack_sum[159]``'s clock pin at ss_100C_1v60,
+``u_stream.u_merge.sorted_sum[163]``'s at ff_n40C_1v95 and
+``u_stream.u_packer.build_slot[56]``'s at tt_025C_1v80. Use each file only
+at its own corner: the slow corner's file timed at the fast corner moves the
+port groups by up to 8 ps and reads the block's worst hold 2.5 ps too
+kindly (``runs/handoff_sdc.rst``). The SRAM's extra derate is set on the four
+macro instances (``get_cells``), so that it holds with a characterized view
+of the macro whose library has another name. Units are those of the kit's
+Liberty (ns, pF, kohm).
+
+Time with on-chip variation and with recovery, removal and gated-clock
+checks on, as sign-off does. ``make handoff-sdc-check`` times each routed
+level at each corner in both modes from a copy of the hand-off alone, with
+the sign-off installation hidden, and requires every port group, the
+SRAMs' paths and the numbers of timed, excepted and unconstrained
+endpoints to agree with the source constraints within 1 ps; on release 2.1
+every figure agreed exactly. It was seen failing on a file that still
+sources the installation, on a file of another corner and on a file whose
+SRAM derate stands on the library cell.
 
 Views SDC
 ---------
@@ -202,9 +241,12 @@ Clock view
 The clock view rebuilds the top's clock tree from the placed top as the
 flow's tree step does, and writes the tap report. Besides the clock
 scripts and the placed top (``5_place.def``) it holds the flow's run-time
-copies of the SRAM's LEF and Liberty, because the tree builder's trial
-repair sees the address pins' transition limit that the copies leave out.
-It reads nothing else but the hand-off, the PDK and the platform. Run it
+copies of the SRAM's LEF and typical Liberty, with which the layout was
+made, because the tree builder's trial repair sees the address pins'
+transition limit that the copies leave out. It reads the layout's plain
+SDC of the slow corner, at which the tree is built
+(``tc_top/sdc/tc_top.flow.ss_100C_1v60.sdc``), and nothing else but the
+hand-off, the PDK and the platform. Run it
 from any folder with the layout tool of ``tools/README.rst``, since the
 balance uses a command of that tool's own:
 
@@ -216,12 +258,11 @@ balance uses a command of that tool's own:
 
 ``HANDOFF`` is the hand-off's folder, which must keep its ``tc_slice`` and
 ``tc_top`` folders side by side. The run writes ``reports/clock_taps.txt``
-and the rebuilt top as ``6_clock.def``. The layout's SDC sources the
-sign-off installation's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, so that file must be present too.
+and the rebuilt top as ``6_clock.def``.
 
 ``make handoff-clock-check`` copies the hand-off into an empty folder, runs
-the clock view there and compares its report with the routed tree's and
+the clock view there with the sign-off installation hidden, and compares
+its report with the routed tree's and
 with the tree step's database, reported again with the same estimates. It
 fails if a report cannot be read or a tap is lost or moved. On the builds
 of both releases the taps' positions and the hand-built trunk, H and branch
@@ -570,14 +611,41 @@ SRAM timing view
 ----------------
 
 The buffer's four ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros have a
-typical Liberty view (tt_025C_1v80) only. At ss_100C_1v60 and ff_n40C_1v95
-sign-off times them with that view and a derate of 10% either way, twice
-the cells' 5%. The view limits transitions on the address and mask pins to
-0.04 ns, which no cell of the library can drive, so those pins are held to
-the block's 1.5 ns limit instead.
+typical Liberty view (tt_025C_1v80) only. ``flow/common/sram_views.py``
+derives a view for ss_100C_1v60 and one for ff_n40C_1v95 from it, by
+ratios measured on the kit's Liberty of the cells that drive and capture
+the macros' pins in the routed top (the scan flop ``sdfrtp_1``, the buffers
+and inverters on the address, data and clock pins, and the cells on the
+read data), at the table entry nearest the macro pins' own slew (0.005 ns)
+and load (0.00689 pF), rise and fall:
 
-The following figures therefore rest on the typical view and are
-estimates:
+- ss_100C_1v60: delay and transition x2.022 (read data 0.685 to 0.979 ns
+  from the falling clock edge), setup x2.275 (0.234 ns), pulse width and
+  minimum period x2.213 (1.982 and 3.964 ns); hold as typical (-0.056 ns);
+- ff_n40C_1v95: delay and transition x0.642 (0.218 to 0.311 ns), hold
+  x0.553 (-0.031 ns, harder than typical); setup, pulse width and period as
+  typical.
+
+Each view's library is named for its corner, and sign-off
+(``signoff/tc_top.toml`` names each view by its corner), flat timing, the
+spare, clock, scan-enable and SRAM path checks, the top's timing models and
+their comparison all read the same three files; a timing script given a
+view whose library is not named for its corner fails. Sign-off keeps the
+macros' extra derate of 10% either way, twice the cells' 5%, for the spread
+between the kit's cells and the macros' own circuits. The hand-off carries
+the three views (``tc_top/sram/``). The views limit no pin's transition:
+the typical view's 0.04 ns limit on the address and mask pins, which no
+cell of the library can drive, is left out of the copies, and those pins
+are held to the block's 1.5 ns limit instead.
+
+The layout was made with the typical view (release 2.0) and is judged with
+the corner views; it passed at every corner, so it was kept. At ss the
+SRAMs' worst paths keep +3.361 ns on the read capture, +8.383 ns on port 0
+and +6.985 ns on port 1, +4.145 ns of pulse width and +8.536 ns of period;
+at ff their worst hold is +0.212 ns on port 0 and +0.361 ns on port 1
+(``runs/sram_views.rst``).
+
+The following figures rest on the derived views and are estimates:
 
 - setup and hold at the slow and fast corners on paths into the macros
   (write data, write address and controls on port 0, and the read address
@@ -585,19 +653,22 @@ estimates:
 - setup and hold at those corners from the read data of port 1 to the
   capture flops beside the macros, which get about half a cycle because
   read data comes after the falling edge
-- the macros' own setup and hold checks at their pins
-- the clock arrivals at the macros' clock pins, whose load comes from the
-  same view
+- the macros' own setup, hold, pulse-width and period checks at their pins
+- the top's timing models at the slow and fast corners, where a path
+  crosses a macro
 
-The block's power figure takes each macro at 5 mW, a value given to
-sign-off and not taken from the view.
+Re-time the block with characterized views of the macro where you have
+them; the hand-off's SDC sets the macros' derate on their instances, so it
+holds with a view of another library name. The block's power figure takes
+each macro at 5 mW, a value given to sign-off and not taken from a view,
+and power and IR drop use the typical view.
 
 Open items
 ----------
 
-Nothing is open against the specification's targets. The SRAM's
-typical-only view makes every figure on paths through the macros an
-estimate, as listed above. The clock view rebuilds the top's own tree
+Nothing is open against the specification's targets. The SRAM's corner
+views are derived from its typical view, so every figure on paths through
+the macros is an estimate, as listed above. The clock view rebuilds the top's own tree
 differently from the flow, as described under Clock view. ``scan_en`` may change
 only with both clocks at the shift rate (Port budgets), ``test_mode`` only
 where its multiplexers agree (Scan chains), and metal fill is left to the

@@ -291,8 +291,20 @@ reset, so the output lanes carry the idle word (zero) until ``D`` words have
 been written after a core reset. Read data comes after the falling edge and
 is captured at the next rising edge by a flop beside the macro.
 
-The SRAM Liberty is typical only, so every timing figure that rests on it is
-an estimate.
+The macro comes with a typical Liberty view only (tt_025C_1v80). The slow
+and fast corners time it with views of their own, which
+``flow/common/sram_views.py`` derives from the typical one at build time by
+ratios measured on the kit's cells that drive and capture the macro's pins
+(``runs/sram_views.rst``): at ss_100C_1v60 its delay and transition tables
+grow by the cells' largest delay ratio (2.022), its setup by the flops'
+setup ratio (2.275) and its pulse width and minimum period by the flops'
+pulse-width ratio (2.213); at ff_n40C_1v95 its delay and transition tables
+shrink by the smallest delay ratio (0.642) and its hold by the flops' hold
+ratio (0.553), which makes the negative hold harder. No check is eased, and
+the 5% of extra derate on the macro stays for the spread between the kit's
+cells and the macro's own circuits. Every timing figure through the macros
+is therefore an estimate that rests on these views, and a chip team that
+has characterized views of the macro re-times the block with them.
 
 Latency
 -------

@@ -378,7 +378,7 @@ router's own count.
      - not routed
      - 207,209 to 205,754 um², 488 cells resized, 23 buffers added
 
-Records: ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
+Records: ``sram_views.rst`` (release 2.1's SRAM views and the timing of release 2.0's layout with them), ``handoff_sdc.rst`` (release 2.1's hand-off SDC and its check), ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``scan_enable.rst`` (the timing of ``scan_en``, top-42 and top-43), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
 and target script excerpts of the closing run of release 1.2 (slice-9,
