@@ -1,3 +1,66 @@
+Release 2.1
+===========
+
+Release 2.1 keeps release 2.0's layout of both levels and times the SRAM at
+each corner with a view of that corner (``sram_views.rst``), and the
+hand-off carries a plain SDC of each level, mode and corner that times
+both routed levels alone as the source constraints do
+(``handoff_sdc.rst``). Release 2.0's routed layout passed with the corner
+views before any layout run, so no layout changed: the layout revision
+stays 0x02. Lines of the closing run are in ``excerpts/release_2_1.txt``,
+written by ``scripts/release_excerpt.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of 6fd1fc7 with an empty
+       ``build/`` and HOME, at 8 threads
+     - 34.5 min
+     - both DEF files and both GDS files equal release 2.0's by their MD5
+       sums (below); ``tc_slice`` SIGNOFF PASS (28 checks, 5.4951 mW,
+       setup +0.562 and hold +0.155 ns) and ``tc_top`` SIGNOFF PASS (30
+       checks, 84.735 mW, 495,600 um², setup +0.262 and hold +0.096 ns),
+       each figure as in release 2.0; the clone had no locked files
+       beside it, so ``lock`` was not applicable there. Every own script
+       passes and every bad-input run fails: the SRAM paths with a 7 ns
+       pulse width (-0.874 ns), the hand-off SDC check on a file that
+       sources the installation, on the slow corner's file at ff (13
+       figures, up to 8.2 ps apart) and on the SRAM derate set on the
+       library cell (read capture setup 39.0 ps apart).
+       ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone,
+       with the locked files beside it
+     - 5.9 min, beside the top's
+     - SIGNOFF PASS, 29 checks, every figure as in the closing run
+   * - ``signoff run signoff/tc_top.toml --release`` in the same clone,
+       with the locked files beside it
+     - 17.9 min, beside the slice's
+     - SIGNOFF PASS, 31 checks, every figure as in the closing run
+   * - ``signoff lock`` on 6fd1fc7
+     - seconds
+     - LOCK PASS
+
+The layout that release 2.1 ships, by the MD5 sums of the closing run:
+
+.. code-block:: text
+
+   af161d97be41dc147f5155cce4945e9e  build/tc_slice/9_final.def
+   ef1557091e08e98e55495ac300fe6da2  build/tc_top/9_final.def
+   6caa3c596fbedc63c5f0cf0ffa7af361  build/tc_slice/tc_slice.gds
+   82eb981feaa18f394be0a3f93ade5545  build/tc_top/tc_top.gds
+
+``make signoff`` wrote the hand-off and ran its clock view check, the
+model comparison and the hand-off SDC check, each with its failing run.
+Not run for this release: ``make eco-example`` and ``make eco-paths``,
+last run for release 2.0.1 on the same layout; a clean ``make signoff`` of
+the commits after 6fd1fc7, which add records, documents and the excerpt
+script. The SRAM's corner views are derived, not characterized, so the
+figures through the macros are estimates (``sram_views.rst``).
+
 Release 2.0.2
 =============
 
@@ -122,7 +185,8 @@ Each release tag and the commit that it stands on. A tag stands on the
 last commit of the release's documents, after the commit that its closing
 run built. The tags of releases 1.0 to 1.2.1 were found missing from the
 repository on 2026-12-25 and were set again on the commits that these
-records name.
+records name; the tags of releases 1.0 to 2.0.2 were found missing again
+on 2026-12-25, later that day, and were set again the same way.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +195,11 @@ records name.
    * - Tag
      - Commit
      - Built from
-   * - ``v2.0.2``
+   * - ``v2.1``
      - the commit that sets this row
+     - 6fd1fc7
+   * - ``v2.0.2``
+     - 498ccaa
      - 3f08148
    * - ``v2.0.1``
      - 8450f95
