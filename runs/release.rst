@@ -43,6 +43,10 @@ written by ``scripts/release_excerpt.sh``.
    * - ``signoff lock`` on 6fd1fc7
      - seconds
      - LOCK PASS
+   * - ``.ci/run`` in a clean clone of 1b2c89a (the release records) with
+       an empty HOME, run alone
+     - 10.5 min
+     - passed (exit 0; flow: 15 passed, 0 failed)
 
 The layout that release 2.1 ships, by the MD5 sums of the closing run:
 
@@ -196,7 +200,7 @@ on 2026-12-25, later that day, and were set again the same way.
      - Commit
      - Built from
    * - ``v2.1``
-     - the commit that sets this row
+     - the commit that records the ``.ci/run`` of 1b2c89a
      - 6fd1fc7
    * - ``v2.0.2``
      - 498ccaa
