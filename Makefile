@@ -161,7 +161,7 @@ check-coverage:
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
 
-check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-guards-bad check-mutants check-flow check-early-top
+check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-reset-edges-bad check-guards-bad check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -215,9 +215,15 @@ sim-bench: $(foreach run,$(SIM_RUNS),$(SIM)/$(run).log)
 # (tests/checks/tc_bypass_check.sv).
 BYPASS_CHECKS := tests/checks/tc_bypass_check.sv tests/checks/tc_bypass_binds.sv
 
+# each bridge's reset-ready flag (ahb_up, core_ready) must change only at an
+# edge of its own clock outside test mode, or a reset of the other domain
+# reaches its flops between edges.
+EDGE_CHECKS := tests/checks/tc_edge_check.sv tests/checks/tc_edge_binds.sv
+
 $(SIM)/%.log: $(SIM)/files.f FORCE
-	$(call simulate,$(SIM)/files.f $(BYPASS_CHECKS) tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_$*) +revision=$(RTL_REVISION) +period_ns=12.5,$@)
+	$(call simulate,$(SIM)/files.f $(BYPASS_CHECKS) $(EDGE_CHECKS) tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_$*) +revision=$(RTL_REVISION) +period_ns=12.5,$@)
 	grep -c '^test_mode check: ' $@ | grep -qx 3 || { echo "$@: the test_mode checkers did not report"; exit 1; }
+	grep -c '^reset edge check: ' $@ | grep -qx 2 || { echo "$@: the reset edge checkers did not report"; exit 1; }
 
 four-state: $(SIM)/files.f
 	$(call simulate,$(SIM)/files.f tb/four_state_tb.sv,four_state_tb,1,,$(SIM)/four_state.out)
@@ -233,6 +239,27 @@ REVISION_BAD_RUN := +test=relock +case=lock +period_ns=12.5
 check-test-mode-bad: $(SIM)/files.f
 	mkdir -p $(SIM)/test_mode_bad
 	$(call simulate_failing,$(SIM)/files.f $(BYPASS_CHECKS) tests/checks/test_mode_bad_tb.sv,test_mode_bad_tb,1,,$(SIM)/test_mode_bad/run.log,while the inputs of tc_core_reset rst_n differ)
+
+# the edge checkers must fail on each bridge with its old synchronizer,
+# which the other domain's reset cleared directly: hresetn in the AHB reset
+# run, core_rst_n in the core reset run.
+RESET_EDGES_BAD := $(SIM)/reset_edges_bad
+.PHONY: check-reset-edges-bad
+check-reset-edges-bad: $(SIM)/files.f
+	rm -rf $(RESET_EDGES_BAD)
+	mkdir -p $(RESET_EDGES_BAD)
+	sed "/u_ahb_reset_sync (/,/);/{s/(rst_n),/(hresetn),/;s/\.d  *(hresetn)/.d     (1'b1)/}" \
+	  rtl/top/tc_bridge_core.sv > $(RESET_EDGES_BAD)/tc_bridge_core.sv
+	! cmp -s rtl/top/tc_bridge_core.sv $(RESET_EDGES_BAD)/tc_bridge_core.sv
+	sed 's|^rtl/top/tc_bridge_core.sv$$|$(RESET_EDGES_BAD)/tc_bridge_core.sv|' $(SIM)/files.f > $(RESET_EDGES_BAD)/core.f
+	grep -qx '$(RESET_EDGES_BAD)/tc_bridge_core.sv' $(RESET_EDGES_BAD)/core.f
+	$(call simulate_failing,$(RESET_EDGES_BAD)/core.f $(BYPASS_CHECKS) $(EDGE_CHECKS) tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_reset_ahb) +revision=$(RTL_REVISION) +period_ns=12.5,$(RESET_EDGES_BAD)/core.log,tc_bridge_core ahb_up changed to)
+	sed '/tc_sync_no_reset u_core_reset_sync (/,/);/{s/tc_sync_no_reset/tc_sync/;s/\.clk (hclk),/.clk   (hclk),\n    .rst_n (core_rst_n),/}' \
+	  rtl/top/tc_bridge_ahb.sv > $(RESET_EDGES_BAD)/tc_bridge_ahb.sv
+	! cmp -s rtl/top/tc_bridge_ahb.sv $(RESET_EDGES_BAD)/tc_bridge_ahb.sv
+	sed 's|^rtl/top/tc_bridge_ahb.sv$$|$(RESET_EDGES_BAD)/tc_bridge_ahb.sv|' $(SIM)/files.f > $(RESET_EDGES_BAD)/ahb.f
+	grep -qx '$(RESET_EDGES_BAD)/tc_bridge_ahb.sv' $(RESET_EDGES_BAD)/ahb.f
+	$(call simulate_failing,$(RESET_EDGES_BAD)/ahb.f $(BYPASS_CHECKS) $(EDGE_CHECKS) tb/tc_top_tb.sv,tc_top_tb,1,$(SIM_PLUSARGS_reset_core) +revision=$(RTL_REVISION) +period_ns=12.5,$(RESET_EDGES_BAD)/ahb.log,tc_bridge_ahb core_ready changed to)
 
 .PHONY: check-revision-bad
 check-revision-bad: $(SIM)/files.f

@@ -52,7 +52,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# The AHB reset clears the core side's synchronizer directly, and only its
-# release is timed, by that synchronizer. The path gets one hclk period from
-# the edge that releases the reset, since its budget already spends half.
+# The core side samples the AHB reset as data in a two-flop synchronizer,
+# so its asynchronous assertion needs no timing. The path gets one hclk
+# period from the edge that releases the reset, since its input budget
+# already spends half.
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]

@@ -559,8 +559,8 @@ the 0.4 ns setup uncertainty. Cell and wire delays carry a 5% derate.
 ``core_rst_n`` is asynchronous and reaches only synchronizer clears and, in
 test mode, the reset multiplexers, so it has a 12.5 ns bound from the port
 and no hold check. ``hresetn`` is an AHB input like the others, and its path
-to the clear of the core half's synchronizer is bounded to one ``hclk``
-period (25 ns). The bridge's paths between the clocks are bounded to one
+to the core half's synchronizer, which samples it as data, is bounded to
+one ``hclk`` period (25 ns). The bridge's paths between the clocks are bounded to one
 core period (12.5 ns) inside the block and ask nothing of the chip.
 
 ``scan_en`` drives registers of both clocks. It is static in function and

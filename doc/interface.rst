@@ -211,8 +211,9 @@ sequence of single transfers, each with its own wait states.
      - ERROR
      - 1
      - none
-   * - any transfer while the core is in reset, or until the bridge has
-       seen it ready after its reset
+   * - any transfer whose address phase ends from the third ``hclk``
+       edge after ``core_rst_n`` falls until the bridge has seen the core
+       ready after its reset
      - ERROR
      - 1
      - none
@@ -487,10 +488,13 @@ its layout revision names (see the testbench in :doc:`specification`).
      - ERROR, no effect.
      - ``reset_core`` (read of ID and write of GAIN1 during the reset)
    * - core reset during a transfer
-     - ERROR, starting at the first ``hclk`` edge after ``core_rst_n``
-       falls, unless the data phase had already ended. A write that the
-       core had started may have happened, and the reset then clears it. A
-       read that ends with OKAY returns the value from before the reset.
+     - ERROR, starting at the third ``hclk`` edge after ``core_rst_n``
+       falls (the fourth where the bridge's synchronizer takes the fall an
+       edge late), unless the data phase ends before it. A transfer whose
+       address phase ends at the first or second of those edges is taken
+       and ends so. A write that the core had started may have happened,
+       and the reset then clears it. A read that ends with OKAY returns the
+       value from before the reset.
      - ``reset_core`` (reset started in each of 12 ``hclk`` cycles of a
        write and of a read, registers at reset values afterwards)
    * - transfer in the first ``hclk`` cycle after ``core_rst_n`` rises
@@ -500,8 +504,10 @@ its layout revision names (see the testbench in :doc:`specification`).
      - ``reset_core`` (a write across the release is refused with no
        effect or done, either accepted)
    * - ``hresetn`` during a transfer
-     - The master is in reset too. A request that the core half has already
-       started completes in the core, and one that it has not started is
+     - The master is in reset too. The core half sees ``hresetn`` fall two
+       or three ``core_clk`` edges late. A request that it has seen by then
+       starts, or has started, and completes in the core with the address
+       and data held since the request rose. One that it has not seen is
        dropped. No partial address or data is used.
      - ``reset_ahb`` (reset started in each of 12 ``hclk`` cycles of a
        write and of a read, other registers and the stream unchanged)

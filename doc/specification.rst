@@ -365,9 +365,14 @@ side never changes what the other side may still be reading.
 and reaches every core flop, in the top and in the slices, through one
 further register, so that every core flop leaves reset in the same cycle.
 ``hresetn`` is asserted asynchronously and released on an ``hclk`` edge, as
-AHB requires, so the ``hclk`` domain takes it directly. Each reset is
-synchronized into the other domain only for the bridge. The ``test_mode``
-multiplexer stands after the last register of every reset path.
+AHB requires, so the ``hclk`` domain takes it directly. Each reset reaches
+the other domain only in the bridge, and only as data through a two-flop
+synchronizer, so that every flop of that domain sees it change at one edge
+of its own clock. The core half samples ``hresetn`` in a synchronizer that
+the core reset clears. The AHB half sees the core reset through the core
+half's armed flag, which the core reset clears at once, in a synchronizer
+without a reset. The ``test_mode`` multiplexer stands after the last
+register of every reset path.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +391,10 @@ multiplexer stands after the last register of every reset path.
        ``D`` words have been written.
    * - ``hresetn``
      - 8 ``hclk`` cycles (200 ns in func)
-     - clears the AHB slave and the bridge's AHB half. The core, its
-       configuration and the stream are unchanged. A request that the core
-       half has already seen completes there.
+     - clears the AHB slave and the bridge's AHB half, whose copy of the
+       core half's armed flag has no reset and keeps following the flag.
+       The core, its configuration and the stream are unchanged. A request
+       that the core half has already seen completes there.
 
 The minimum length covers two synchronizer stages of the slower clock, the
 registered reset tree, and the bridge handshake, whose other half must see

@@ -101,28 +101,29 @@ lib = { slow = "build/tc_slice/views/tc_slice_ss_100C_1v60.lib", typical = "buil
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_ahb.request", "u_bridge_core.acknowledge", "u_bridge_core.armed"]
-reason = "the bridge's request, acknowledge and armed flags each pass a two-flop synchronizer (tc_sync) into the other clock"
+reason = "the bridge's request, acknowledge and armed flags each pass a two-flop synchronizer (tc_sync, tc_sync_no_reset) into the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge_ahb.bridge_wdata", "u_bridge_ahb.bridge_write", "u_bridge_ahb.bridge_address", "u_bridge_core.bridge_rdata"]
 reason = "held from before the request rises until the acknowledge is seen, and read by the other side only in the cycle that follows its synchronized request or acknowledge"
 
-# resets: each is asserted at once and released through a synchronizer of
-# the clock that it clears
+# resets: the core reset is asserted at once and released through a
+# synchronizer of its own clock, and each reset reaches the other clock only
+# as data through a two-flop synchronizer
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["hresetn"]
-to = ["u_bridge_core.u_ahb_reset_sync.q", "u_bridge_core.u_ahb_reset_sync.stage1"]
+to = ["u_bridge_core.u_ahb_reset_sync.stage1"]
 modes = ["func"]
-reason = "the AHB reset clears the core side's copy of it at once and is released there through a two-flop synchronizer on core_clk"
+reason = "the core half samples the AHB reset as data in a two-flop synchronizer on core_clk (tc_sync), which the core reset clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_bridge_ahb.u_core_reset_sync.q", "u_bridge_ahb.u_core_reset_sync.stage1", "u_core_reset.root", "u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1"]
+to = ["u_core_reset.root", "u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through a two-flop synchronizer on each clock, then through the registered root of the core's reset tree"
+reason = "the core reset is asserted at once and released through a two-flop synchronizer on core_clk, then through the registered root of the core's reset tree; the AHB half sees it only through the armed flag's synchronizer"
 
 # AHB inputs that the slave has no use for
 [[allow]]

@@ -36,14 +36,15 @@ module tc_bridge_ahb (
     .q     (acknowledge_seen)
   );
 
-  // the core half's armed flag, cleared at once by the core reset. It rises
-  // only after the core half has seen the request low, so a request raised
-  // on it is never ignored.
-  tc_sync u_core_reset_sync (
-    .clk   (hclk),
-    .rst_n (core_rst_n),
-    .d     (core_armed),
-    .q     (core_synced)
+  // the core half's armed flag, which the core reset clears at once. It
+  // rises only after the core half has seen the request low, so a request
+  // raised on it is never ignored. The synchronizer has no reset, so that
+  // the core reset reaches the slave only through it, and hresetn leaves it
+  // following the flag.
+  tc_sync_no_reset u_core_reset_sync (
+    .clk (hclk),
+    .d   (core_armed),
+    .q   (core_synced)
   );
 
   assign core_ready = test_mode ? core_rst_n : core_synced;

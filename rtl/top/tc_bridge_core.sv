@@ -43,11 +43,12 @@ module tc_bridge_core (
     .q     (request_seen)
   );
 
-  // AHB reset into the core clock
+  // AHB reset into the core clock, sampled as data so that every core flop
+  // sees it change at one core_clk edge
   tc_sync u_ahb_reset_sync (
     .clk   (core_clk),
-    .rst_n (hresetn),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (hresetn),
     .q     (ahb_released)
   );
 
