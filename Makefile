@@ -161,7 +161,7 @@ check-coverage:
 check-early-top:
 	$(MAKE) early-top SLICE_VIEW_STAGE=5_place
 
-check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-reset-edges-bad check-guards-bad check-mutants check-flow check-early-top
+check: check-model check-function check-coverage sim-bench four-state check-revision-bad check-test-mode-bad check-reset-edges-bad check-guards-bad sim-stream check-stream-bad check-mutants check-flow check-early-top
 
 # slice views for the top: LEF, and Liberty one corner a session
 SLICE_VIEW_STAGE ?= 9_final
@@ -292,6 +292,39 @@ check-guards-bad: $(SIM)/files.f
 	sed 's|^rtl/top/tc_core_registers.sv$$|$(GUARDS_BAD)/rtl/tc_core_registers.sv|' $(SIM)/files.f > $(GUARDS_BAD)/sweep.f
 	grep -qx '$(GUARDS_BAD)/rtl/tc_core_registers.sv' $(GUARDS_BAD)/sweep.f
 	$(call simulate_failing,$(GUARDS_BAD)/sweep.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=$(RTL_REVISION),$(GUARDS_BAD)/sweep.log,in clear attempt)
+
+# The stream bench's runs, and the bench on two copies of the RTL that it
+# must fail: one numbers the events still in the slices from the new count
+# after a restart, the other takes each frame's limit from its own number.
+STREAM_BENCH := tests/benches/tc_top_stream_tb.sv
+STREAM_RUNS := restart step_1 step_2 step_3 wrap
+STREAM := $(SIM)/stream
+STREAM_BAD := $(SIM)/stream_bad
+.PHONY: sim-stream check-stream-bad
+sim-stream: $(foreach run,$(STREAM_RUNS),$(STREAM)/$(run).log)
+
+$(STREAM)/%.log: $(SIM)/files.f FORCE
+	@mkdir -p $(STREAM)
+	$(call simulate,$(SIM)/files.f $(STREAM_BENCH),tc_top_stream_tb,1,+test=$* +period_ns=12.5,$@)
+
+check-stream-bad: $(SIM)/files.f
+	rm -rf $(STREAM_BAD)
+	mkdir -p $(STREAM_BAD)/numbering $(STREAM_BAD)/limits
+	sed "s/count_line\[SLICE_CROSSINGS-2\]} - 13'd1/base} - 13'(SLICE_CROSSINGS)/" \
+	  rtl/top/tc_fast_control.sv > $(STREAM_BAD)/numbering/tc_fast_control.sv
+	! cmp -s rtl/top/tc_fast_control.sv $(STREAM_BAD)/numbering/tc_fast_control.sv
+	sed 's|^rtl/top/tc_fast_control.sv$$|$(STREAM_BAD)/numbering/tc_fast_control.sv|' $(SIM)/files.f > $(STREAM_BAD)/numbering.f
+	grep -qx '$(STREAM_BAD)/numbering/tc_fast_control.sv' $(STREAM_BAD)/numbering.f
+	$(call simulate_failing,$(STREAM_BAD)/numbering.f $(STREAM_BENCH),tc_top_stream_tb,1,+test=restart +period_ns=12.5,$(STREAM_BAD)/numbering.log,carries event)
+	sed -e "s/loop_next_resync <= low_resync\[0\];/loop_next_resync <= low_event == 12'd1;/" \
+	  -e "s/loop_later_resync <= low_resync\[1\];/loop_later_resync <= low_event == 12'd0;/" \
+	  rtl/top/tc_packer.sv > $(STREAM_BAD)/limits/tc_packer.sv
+	! cmp -s rtl/top/tc_packer.sv $(STREAM_BAD)/limits/tc_packer.sv
+	grep -qF "loop_next_resync <= low_event == 12'd1;" $(STREAM_BAD)/limits/tc_packer.sv
+	grep -qF "loop_later_resync <= low_event == 12'd0;" $(STREAM_BAD)/limits/tc_packer.sv
+	sed 's|^rtl/top/tc_packer.sv$$|$(STREAM_BAD)/limits/tc_packer.sv|' $(SIM)/files.f > $(STREAM_BAD)/limits.f
+	grep -qx '$(STREAM_BAD)/limits/tc_packer.sv' $(STREAM_BAD)/limits.f
+	$(call simulate_failing,$(STREAM_BAD)/limits.f $(STREAM_BENCH),tc_top_stream_tb,1,+test=step_1 +period_ns=12.5,$(STREAM_BAD)/limits.log,the limit rule gives)
 
 # slice clock tree, routing and final database, outside CI
 .PHONY: cts-slice route-slice final-slice

@@ -539,7 +539,10 @@ latency) after a lane with delay 0 presented the word of that crossing.
 After a core reset the lanes carry the idle word until the phase is set and
 ``D`` words have been written. The receiver finds the frame of event 2 of
 every orbit at offset 0 of its slot, and each following frame from the cell
-count ``N`` in the header.
+count ``N`` in the header. A CONTROL write or a ``fast_bcr`` that changes
+the numbering keeps the frame of event 2 at offset 0, and where a CONTROL
+write skips event 2 the receiver resynchronizes in the next orbit
+(:doc:`specification`, Packer and frame).
 
 Slice configuration bus
 -----------------------

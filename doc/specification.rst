@@ -176,12 +176,17 @@ drifts out of the window wraps its delay, which the delay error reports.
 Event numbering and validity
 ----------------------------
 
-The event that leaves the aligners in crossing ``c`` (counted from the first
-accepted ``fast_bcr``) is numbered ``E = c - 1 - OFFSET`` modulo 3564. Events
-with ``c < 1 + OFFSET`` in the first orbit after the phase is set are not
-valid and produce no frame. Every later crossing produces exactly one frame,
-in slot ``E``. ``lane_fault`` is set in an event's frame when any of its
-twelve lanes was not locked for it.
+The event that leaves the aligners in a crossing is numbered
+``E = c - 1 - OFFSET`` modulo 3564, with ``c`` the crossing counter and
+``OFFSET`` as they stand in that crossing. The event keeps this number
+through the slices, so the events still in the slices when a ``fast_bcr``
+restarts the counter keep the numbers of the old count. The events that
+leave the aligners in crossings 0 to ``OFFSET``, counted from the first
+accepted ``fast_bcr``, are not valid and produce no frame. Every later
+crossing produces exactly one frame, in the crossing's own slot of the
+stream, which is slot ``E`` while no restart or CONTROL write changes the
+numbering. ``lane_fault`` is set in an event's frame when any of its twelve
+lanes was not locked for it.
 
 Slice datapath
 --------------
@@ -265,12 +270,22 @@ a nonzero code and the largest count that keeps ``o(E+1)`` at most a limit
 
 ``N = min(count_nonzero, 16, floor((120 + lim - o(E)) / 9))``
 
-with ``lim`` 120 for event 0 of an orbit, 0 for event 1, and 127 otherwise.
-The frame of event 2 of every orbit therefore starts at offset 0, which is
-the receiver's point of resynchronization. The sent cells are the first
-``N`` of the merged list; candidates ranked ``N+1`` to 16 are folded into
-the coarse sums. Under sustained load with every cell above threshold the
-offset settles at 120, 126, 123 with 13 or 14 cells a frame.
+The limit follows the frames that come before a frame of event 2, whatever
+their numbers. Of the events that leave the aligners in consecutive
+crossings, ``lim`` is 0 for one whose successor is event 2, 120 for one
+whose successor's successor is event 2, and 127 otherwise (0 where both
+hold). A frame of event 2 therefore starts at offset
+0, which is the receiver's point of resynchronization. This holds however a
+``fast_bcr`` or a CONTROL write changes the numbers between frames. The
+frame before it starts at offset 120 or less, because the frame before that
+has a limit of 120 or 0, or there is no such frame, so the count is never
+negative. A CONTROL write that skips event 2 leaves its orbit without a
+frame of event 2, and the receiver resynchronizes at event 2 of the next
+orbit. One that repeats event 2 gives two frames of event 2, each at offset
+0 with ``resync`` set. The sent cells are the first ``N`` of the merged
+list; candidates ranked ``N+1`` to 16 are folded into the coarse sums.
+Under sustained load with every cell above threshold the offset settles at
+120, 126, 123 with 13 or 14 cells a frame.
 
 The stream starts at slot 0 (event 0) with offset 0 after the phase is set.
 An invalid event writes no frame, and the next offset is 0.

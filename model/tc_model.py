@@ -201,11 +201,13 @@ def lane_codes(data):
     return [(data >> (7 * row)) & 0x7F for row in range(ROWS)]
 
 
-def limit_for(event):
-    if event == 0:
-        return 120
-    if event == 1:
+def limit_for(index):
+    # the model's events follow each other under one OFFSET, so the next two
+    # frames are those of the next two indices
+    if (index + 1) % ORBIT_CROSSINGS == 2:
         return 0
+    if (index + 2) % ORBIT_CROSSINGS == 2:
+        return 120
     return 127
 
 
@@ -314,7 +316,7 @@ class Concentrator:
 
         # packer
         event = index % ORBIT_CROSSINGS
-        limit = limit_for(event)
+        limit = limit_for(index)
         offset = self.next_offset
         nonzero = sum(1 for address in merged if codes[address])
         room = (120 + limit - offset) // 9
@@ -356,7 +358,7 @@ class Concentrator:
             self.words[first + word] |= (shifted >> (WORD_BITS * word)) & STREAM_MASK
 
         self.next_offset = max(0, frame.offset + frame.length - SLOT_BITS)
-        assert self.next_offset <= limit_for(frame.event)
+        assert self.next_offset <= limit_for(frame.index)
 
     def stream(self):
         return self.words[:2 * len(self.frames)]

@@ -125,6 +125,13 @@ to = ["u_core_reset.root", "u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1"
 modes = ["func"]
 reason = "the core reset is asserted at once and released through a two-flop synchronizer on core_clk, then through the registered root of the core's reset tree; the AHB half sees it only through the armed flag's synchronizer"
 
+# the stream frame by frame across restarts of the count and CONTROL writes:
+# event numbers, frame limits and each frame's cells
+[[extra_bench]]
+top = "tc_top_stream_tb"
+files = ["tests/benches/tc_top_stream_tb.sv"]
+plusargs = ["+test=restart", "+test=step_1", "+test=step_2", "+test=step_3", "+test=wrap"]
+
 # AHB inputs that the slave has no use for
 [[allow]]
 what = "unread_input"

@@ -8,6 +8,7 @@ module tc_merge
 
   input  logic                                  event_valid,
   input  logic [11:0]                           event_number,
+  input  logic [1:0]                            event_resync,
   input  logic [4*TOP_K*ADDR_BITS-1:0]          rank_addr,
   input  logic [4*TOP_K*CODE_BITS-1:0]          rank_code,
   input  logic [3:0]                            rank_fault,
@@ -17,6 +18,7 @@ module tc_merge
   output logic [4*COARSE_BITS-1:0]              band_sum,
   output logic [4:0]                            band_count,
   output logic [11:0]                           band_event,
+  output logic [1:0]                            band_resync,
   output logic                                  band_fault,
   output logic                                  band_valid
 );
@@ -128,6 +130,7 @@ module tc_merge
   pair_t [1:0] input_pair;
   logic [8*COARSE_BITS-1:0] input_sum;
   logic [11:0] input_event;
+  logic [1:0] input_resync;
   logic input_fault;
   logic input_valid;
 
@@ -136,6 +139,7 @@ module tc_merge
       input_pair <= '0;
       input_sum <= '0;
       input_event <= '0;
+      input_resync <= '0;
       input_fault <= 1'b0;
       input_valid <= 1'b0;
     end else begin
@@ -150,6 +154,7 @@ module tc_merge
       end
       input_sum <= coarse_sum;
       input_event <= event_number;
+      input_resync <= event_resync;
       input_fault <= |rank_fault;
       input_valid <= event_valid;
     end
@@ -159,6 +164,7 @@ module tc_merge
   pair_t [1:0] early_pair;
   logic [8*COARSE_BITS-1:0] early_sum;
   logic [11:0] early_event;
+  logic [1:0] early_resync;
   logic early_fault;
   logic early_valid;
 
@@ -167,6 +173,7 @@ module tc_merge
       early_pair <= '0;
       early_sum <= '0;
       early_event <= '0;
+      early_resync <= '0;
       early_fault <= 1'b0;
       early_valid <= 1'b0;
     end else begin
@@ -175,6 +182,7 @@ module tc_merge
       end
       early_sum <= input_sum;
       early_event <= input_event;
+      early_resync <= input_resync;
       early_fault <= input_fault;
       early_valid <= input_valid;
     end
@@ -184,6 +192,7 @@ module tc_merge
   pair_t [1:0] sorted_pair;
   logic [8*COARSE_BITS-1:0] sorted_sum;
   logic [11:0] sorted_event;
+  logic [1:0] sorted_resync;
   logic sorted_fault;
   logic sorted_valid;
 
@@ -192,6 +201,7 @@ module tc_merge
       sorted_pair <= '0;
       sorted_sum <= '0;
       sorted_event <= '0;
+      sorted_resync <= '0;
       sorted_fault <= 1'b0;
       sorted_valid <= 1'b0;
     end else begin
@@ -200,6 +210,7 @@ module tc_merge
       end
       sorted_sum <= early_sum;
       sorted_event <= early_event;
+      sorted_resync <= early_resync;
       sorted_fault <= early_fault;
       sorted_valid <= early_valid;
     end
@@ -229,6 +240,7 @@ module tc_merge
   fold_t half_fold;
   logic [8*COARSE_BITS-1:0] half_sum;
   logic [11:0] half_event;
+  logic [1:0] half_resync;
   logic half_fault;
   logic half_valid;
 
@@ -238,6 +250,7 @@ module tc_merge
       half_fold <= '0;
       half_sum <= '0;
       half_event <= '0;
+      half_resync <= '0;
       half_fault <= 1'b0;
       half_valid <= 1'b0;
     end else begin
@@ -245,6 +258,7 @@ module tc_merge
       half_fold <= cleaned_fold;
       half_sum <= sorted_sum;
       half_event <= sorted_event;
+      half_resync <= sorted_resync;
       half_fault <= sorted_fault;
       half_valid <= sorted_valid;
     end
@@ -256,6 +270,7 @@ module tc_merge
   logic [FOLD-1:0][2:0] fold_index;
   logic [8*COARSE_BITS-1:0] final_sum;
   logic [11:0] final_event;
+  logic [1:0] final_resync;
   logic final_fault;
   logic final_valid;
 
@@ -266,6 +281,7 @@ module tc_merge
       fold_index <= '0;
       final_sum <= '0;
       final_event <= '0;
+      final_resync <= '0;
       final_fault <= 1'b0;
       final_valid <= 1'b0;
     end else begin
@@ -276,6 +292,7 @@ module tc_merge
       end
       final_sum <= half_sum;
       final_event <= half_event;
+      final_resync <= half_resync;
       final_fault <= half_fault;
       final_valid <= half_valid;
     end
@@ -321,6 +338,7 @@ module tc_merge
       band_sum <= '0;
       band_count <= 5'd0;
       band_event <= '0;
+      band_resync <= '0;
       band_fault <= 1'b0;
       band_valid <= 1'b0;
     end else begin
@@ -328,6 +346,7 @@ module tc_merge
       band_sum <= partial_sum;
       band_count <= nonzero_count;
       band_event <= final_event;
+      band_resync <= final_resync;
       band_fault <= final_fault;
       band_valid <= final_valid;
     end

@@ -10,6 +10,7 @@ module tc_packer
   input  logic [4*COARSE_BITS-1:0]                    band_sum,
   input  logic [4:0]                                  band_count,
   input  logic [11:0]                                 band_event,
+  input  logic [1:0]                                  band_resync,
   input  logic                                        band_fault,
   input  logic                                        band_valid,
 
@@ -98,6 +99,7 @@ module tc_packer
   logic [3:0][COARSE_BITS-1:0] low_sum;
   logic [4:0] low_count;
   logic [11:0] low_event;
+  logic [1:0] low_resync;
   logic low_fault;
   logic low_valid;
   logic [HALF-1:0][ENTRY_BITS-1:0] high_list;
@@ -109,6 +111,7 @@ module tc_packer
       low_sum <= '0;
       low_count <= 5'd0;
       low_event <= '0;
+      low_resync <= 2'd0;
       low_fault <= 1'b0;
       low_valid <= 1'b0;
     end else begin
@@ -116,6 +119,7 @@ module tc_packer
       low_sum <= band_sum;
       low_count <= band_count;
       low_event <= band_event;
+      low_resync <= band_resync;
       low_fault <= band_fault;
       low_valid <= band_valid;
     end
@@ -124,8 +128,8 @@ module tc_packer
   // loop terms that do not depend on the offset
   logic [4:0] loop_count;
   logic signed [9:0] loop_term;
-  logic loop_first;
-  logic loop_second;
+  logic loop_next_resync;
+  logic loop_later_resync;
 
   always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,19 +137,20 @@ module tc_packer
       high_sum <= '0;
       loop_count <= 5'd0;
       loop_term <= '0;
-      loop_first <= 1'b0;
-      loop_second <= 1'b0;
+      loop_next_resync <= 1'b0;
+      loop_later_resync <= 1'b0;
     end else begin
       high_list <= band_list;
       high_sum <= band_sum;
       loop_count <= low_count;
       loop_term <= 10'sd9 * $signed({5'd0, low_count}) - 10'sd120;
-      loop_first <= low_event == 12'd0;
-      loop_second <= low_event == 12'd1;
+      loop_next_resync <= low_resync[0];
+      loop_later_resync <= low_resync[1];
     end
   end
 
-  // offset loop
+  // offset loop. The limits follow the frames that come before event 2's,
+  // whatever their numbers, so that it starts at offset 0.
   logic [6:0] offset;
   logic [4:0] room_cells;
   logic signed [9:0] limit;
@@ -156,12 +161,12 @@ module tc_packer
   logic [6:0] next_offset;
 
   always_comb begin
-    if (loop_first) begin
-      limit = 10'sd120;
-      room_cells = room(offset, 120);
-    end else if (loop_second) begin
+    if (loop_next_resync) begin
       limit = 10'sd0;
       room_cells = room(offset, 0);
+    end else if (loop_later_resync) begin
+      limit = 10'sd120;
+      room_cells = room(offset, 120);
     end else begin
       limit = 10'sd127;
       room_cells = room(offset, 127);

@@ -8,6 +8,7 @@ module tc_stream
 
   input  logic                               event_valid,
   input  logic [11:0]                        event_number,
+  input  logic [1:0]                         event_resync,
   input  logic [4*TOP_K*ADDR_BITS-1:0]       rank_addr,
   input  logic [4*TOP_K*CODE_BITS-1:0]       rank_code,
   input  logic [3:0]                         rank_fault,
@@ -25,6 +26,7 @@ module tc_stream
   logic [4*COARSE_BITS-1:0] band_sum;
   logic [4:0] band_count;
   logic [11:0] band_event;
+  logic [1:0] band_resync;
   logic band_fault;
   logic band_valid;
 
@@ -35,6 +37,7 @@ module tc_stream
     .phase        (phase),
     .event_valid  (event_valid),
     .event_number (event_number),
+    .event_resync (event_resync),
     .rank_addr    (rank_addr),
     .rank_code    (rank_code),
     .rank_fault   (rank_fault),
@@ -43,6 +46,7 @@ module tc_stream
     .band_sum     (band_sum),
     .band_count   (band_count),
     .band_event   (band_event),
+    .band_resync  (band_resync),
     .band_fault   (band_fault),
     .band_valid   (band_valid)
   );
@@ -60,6 +64,7 @@ module tc_stream
     .band_sum     (band_sum),
     .band_count   (band_count),
     .band_event   (band_event),
+    .band_resync  (band_resync),
     .band_fault   (band_fault),
     .band_valid   (band_valid),
     .frame        (frame),

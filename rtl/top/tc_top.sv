@@ -42,6 +42,7 @@ module tc_top
   logic                          orbit_error;
   logic                          event_valid;
   logic [11:0]                   event_number;
+  logic [1:0]                    event_resync;
   logic [1:0]                    offset;
   logic                          buffer_ready;
   logic                          frame_written;
@@ -101,7 +102,8 @@ module tc_top
     .bcr_error    (bcr_error),
     .orbit_error  (orbit_error),
     .event_valid  (event_valid),
-    .event_number (event_number)
+    .event_number (event_number),
+    .event_resync (event_resync)
   );
 
   // slices, each sending its edge column to the next one round the ring
@@ -229,6 +231,7 @@ module tc_top
     .phase         (bx_phase),
     .event_valid   (event_valid),
     .event_number  (event_number),
+    .event_resync  (event_resync),
     .rank_addr     (rank_addr),
     .rank_code     (rank_code),
     .rank_fault    (rank_fault),
