@@ -4,7 +4,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM has only a typical view, so it gets twice the derate
+# the SRAM's corner views are scaled from its typical view by the kit's
+# cells, so it keeps twice the derate for the spread between those cells
+# and the macro's own circuits
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
