@@ -185,7 +185,7 @@ $(SLICE_VIEWS)/tc_slice.lef: $(SLICE_VIEWS)/tc_slice_ss_100C_1v60.lib
 # the bench's runs and the four-state reset check in the four-state simulator,
 # on rtl/
 SIM := $(BUILD)/sim
-RTL_REVISION := 02
+RTL_REVISION := 03
 SIM_RUNS := workload slips_a slips_b slips_c skew fold maximum lock orbit reset_core reset_ahb ahb
 SIM_PLUSARGS_workload := +test=workload
 SIM_PLUSARGS_slips_a := +test=case +case=slips_a
@@ -264,8 +264,8 @@ check-reset-edges-bad: $(SIM)/files.f
 .PHONY: check-revision-bad
 check-revision-bad: $(SIM)/files.f
 	mkdir -p $(REVISION_BAD)
-	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=01,$(REVISION_BAD)/at_01.log,ID reads 0x7c010102)
-	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=00,$(REVISION_BAD)/at_00.log,ID reads 0x7c010102)
+	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=01,$(REVISION_BAD)/at_01.log,ID reads 0x7c010103)
+	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=00,$(REVISION_BAD)/at_00.log,ID reads 0x7c010103)
 	grep -m 1 -F '(differs in bit 3 orbit_error)' $(REVISION_BAD)/at_00.log
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN),$(REVISION_BAD)/no_revision.log,no layout revision given)
 	$(call simulate_failing,$(SIM)/files.f tb/tc_top_tb.sv,tc_top_tb,1,$(REVISION_BAD_RUN) +revision=1x,$(REVISION_BAD)/malformed_revision.log,is not a layout revision)

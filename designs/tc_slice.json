@@ -35,18 +35,18 @@
     "instance": "dut.u_slice0",
     "seconds": 9,
     "plusargs": [
-      "+test=workload +revision=02",
-      "+test=case +case=slips_a +revision=02",
-      "+test=case +case=slips_b +revision=02",
-      "+test=test_mode +case=slips_c +revision=02",
-      "+test=skew +case=skew +revision=02",
-      "+test=case +case=fold +revision=02",
-      "+test=case +case=maximum +revision=02",
-      "+test=relock +case=lock +revision=02",
-      "+test=event_count +case=orbit +revision=02",
-      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=02",
-      "+test=reset_ahb +case=slips_b +revision=02",
-      "+test=ahb +case=workload +revision=02"
+      "+test=workload +revision=03",
+      "+test=case +case=slips_a +revision=03",
+      "+test=case +case=slips_b +revision=03",
+      "+test=test_mode +case=slips_c +revision=03",
+      "+test=skew +case=skew +revision=03",
+      "+test=case +case=fold +revision=03",
+      "+test=case +case=maximum +revision=03",
+      "+test=relock +case=lock +revision=03",
+      "+test=event_count +case=orbit +revision=03",
+      "+test=reset_core +case=fold +verilator+rand+reset+2 +revision=03",
+      "+test=reset_ahb +case=slips_b +revision=03",
+      "+test=ahb +case=workload +revision=03"
     ]
   },
   "spec": "doc/specification.rst",

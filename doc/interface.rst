@@ -302,8 +302,8 @@ release 1.0 or 1.1, which reads ID as 0x7C010100.
      - 0x7C0101 in every release
    * - 7:0
      - layout revision
-     - 0x00 in releases 1.0 and 1.1, 0x01 in release 1.2, 0x02 from
-       release 2.0
+     - 0x00 in releases 1.0 and 1.1, 0x01 in release 1.2, 0x02 in
+       releases 2.0 to 2.1, 0x03 from release 2.2
 
 STATUS holds four flags:
 

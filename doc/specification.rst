@@ -536,12 +536,29 @@ keep 0x7C0101:
    * - 1.2
      - 0x01
      - 0x7C010101
-   * - 2.0 and 2.0.1
+   * - 2.0 to 2.1
      - 0x02
      - 0x7C010102
+   * - 2.2
+     - 0x03
+     - 0x7C010103
 
 Release 2.0.1 keeps release 2.0's layout and function, and with them its
-layout revision; it adds checks and documents only.
+layout revision; it adds checks and documents only. Releases 2.0.2 and 2.1
+keep that layout too.
+
+Release 2.2
+-----------
+
+Release 2.2 mends four faults of the top's function and lays the top out
+anew. The events in flight at a counter restart keep their numbers (Event
+numbering and validity), the packer's limits follow the frames before event
+2's (Packer and frame), and each reset reaches the other clock only as data
+through a synchronizer (Clocks, resets and modes), which moves the start of
+the ERROR after a core reset by two ``hclk`` edges (:doc:`interface`,
+Requests that meet). The slice does not change and keeps release 2.0's
+layout. The top's outline, clock taps, supply feed points, spare cells and
+every limit stay as in release 2.0.
 
 Releases 1.1 and 1.2 are rebuilt from the tag ``v1.2.1``, whose testbench
 is the locked one. There ``make signoff`` rebuilds release 1.1's layout and

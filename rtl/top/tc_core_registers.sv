@@ -26,7 +26,7 @@ module tc_core_registers
   input  logic [CFG_RDATA_BITS-1:0] cfg_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h7C01_0102;
+  localparam logic [31:0] ID_VALUE = 32'h7C01_0103;
   localparam logic [CFG_ADDR_BITS-1:0] OFFSET_ADDRESS = 8'h84;
 
   typedef enum logic [2:0] {
