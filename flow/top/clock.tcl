@@ -153,6 +153,54 @@ foreach iterm [$top_net getITerms] {
 }
 odb::dbNet_destroy $top_net
 
+# A gate whose registers lie in two groups far apart gets a copy for the
+# smaller group. The tree below a gate is balanced to its furthest
+# register, so a few registers far from the rest make the whole tree late,
+# and the top's tree is balanced to its latest gate. The merge's event
+# registers, which the placer can put beside fast control and the packer,
+# are such a group.
+set split_gap 150.0
+set split_least 8
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set sinks {}
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend sinks [list $iterm {*}[box_centre [[$iterm getInst] getBBox]]]
+  }
+  set widest {0.0}
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $sinks]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > [lindex $widest 0]} { set widest [list $gap $sorted $index] }
+    }
+  }
+  lassign $widest gap sorted index
+  if {$gap < $split_gap} continue
+  set first [lrange $sorted 0 [expr {$index - 1}]]
+  set second [lrange $sorted $index end]
+  set moved [expr {[llength $first] < [llength $second] ? $first : $second}]
+  if {[llength $moved] < $split_least} continue
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$inst getName]_split_gclk]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $copy setPlacementStatus PLACED
+  puts [format "clock: %s split, %d of %d registers %.0f um away moved to a copy" [$inst getName] [llength $moved] [llength $sinks] $gap]
+}
+
 # Each clock gate moves to the centre of the registers that it drives. The
 # placer leaves the gates beside their enable logic, up to 700 um from
 # their registers, and the tree below a gate then needs repeaters to reach
