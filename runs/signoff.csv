@@ -15,20 +15,20 @@ tc_slice,timed_endpoints,19472
 tc_slice,wire_length_um,753280
 tc_top,bench_cycles_per_event,2
 tc_top,bench_latency_cycles,272
-tc_top,cell_area_um2,495602
+tc_top,cell_area_um2,497023
 tc_top,core_area_um2,4.28705e+06
 tc_top,die_area_um2,4.28705e+06
-tc_top,excepted_endpoints,13921
+tc_top,excepted_endpoints,14059
 tc_top,exceptions,12
-tc_top,hold_slack_ns,0.095947
+tc_top,hold_slack_ns,0.103257
 tc_top,latency_spread_cycles,0
 tc_top,max_delays_ns,37.5
 tc_top,period_ns,12.5
-tc_top,power_mw,84.7346
-tc_top,setup_slack_ns,0.262451
-tc_top,synth_cells,34158
-tc_top,timed_endpoints,43143
-tc_top,wire_length_um,3.20624e+06
+tc_top,power_mw,84.6456
+tc_top,setup_slack_ns,0.1407
+tc_top,synth_cells,34216
+tc_top,timed_endpoints,43599
+tc_top,wire_length_um,3.22515e+06
 tc_top_eco,bench_cycles_per_event,2
 tc_top_eco,bench_latency_cycles,272
 tc_top_eco,cell_area_um2,517656
