@@ -519,3 +519,44 @@ eco-4 (with slice-10) is the clean ``make signoff`` of the commit tagged
        ``..._ff_n40C_1v95.lib`` at ff (``runs/sram_views.rst``); ``make
        sram-views-bad`` in ``make check`` fails with the kit's ff Liberty
        missing.
+   * - DR-43
+     - high
+     - With restarts of the crossing counter in crossings 0 and 56, the
+       frames of events 50 to 54, which left the aligners before the
+       restart, carry the numbers 3558 to 3562 of the new count.
+     - Fast control carries the counter of each aligner pass beside its
+       offset and numbers the event from them (release 2.2).
+     - stream bench run ``restart`` (``runs/faults_2_2.rst``), failing on
+       release 2.1's RTL
+   * - DR-44
+     - high
+     - A CONTROL write that lowers the offset while events flow skips event
+       0 or 1, and the frame of event 2 then starts at offset 120 or 3, so
+       a receiver that resynchronizes there reads the end of the previous
+       frame as a header.
+     - The limits follow the frames before event 2's, whatever their
+       numbers: 0 for the frame before it and 120 for the one before that,
+       from flags that fast control gives each event (release 2.2).
+     - stream bench runs ``step_1`` to ``step_3`` and ``wrap``, failing on
+       release 2.1's RTL
+   * - DR-45
+     - high
+     - ``hresetn`` falling inside the capture window of the ``core_clk``
+       edge at which a transfer starts reaches ``access_start`` without a
+       synchronizer, so ``offset`` can load without its broadcast, or
+       ``cfg_wr`` fire with the previous access's address and data.
+     - The core half samples ``hresetn`` as data in a synchronizer that the
+       core reset clears (release 2.2).
+     - edge checker in every ``make sim-bench`` run; 2 runs fail on
+       release 2.1's bridge on ``ahb_up``
+   * - DR-46
+     - high
+     - ``core_rst_n`` falling inside the capture window of the ``hclk`` edge
+       that ends a transfer reaches ``hresp``, ``hreadyout`` and
+       ``hrdata`` without a synchronizer: a one-cycle ERROR, or an OKAY
+       read with bits lost.
+     - The core's armed flag, which the core reset clears at once, crosses
+       in a synchronizer without a reset, and the slave sees the core reset
+       only through it (release 2.2).
+     - edge checker in every ``make sim-bench`` run; 5 runs fail on
+       release 2.1's bridge on ``core_ready``

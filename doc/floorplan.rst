@@ -435,7 +435,7 @@ edge) and 162.1 um in the slice (a port buffer at the core's edge).
 .. figure:: tc_top_spares.png
    :width: 100%
 
-   The routed top (top-40) with each spare group marked by a red square,
+   The routed top (top-45) with each spare group marked by a red square,
    over the standard cells' area by 4 um pixel, from
    ``make picture-spares-top``.
 
@@ -457,6 +457,14 @@ the tree builder builds the trees behind the gates and the branch. The
 placer leaves a gate beside its enable logic, up to 700 um from its
 registers, and the tree behind it then needs repeaters before it can branch.
 With the gates moved, the top's registers are clocked about 0.5 ns earlier.
+Before that, a gate whose registers lie in two groups more than 150 um
+apart, with at least eight in the smaller, gets a copy of itself for that
+group, with the same clock, enable and scan enable. The tree behind a gate
+is balanced to its furthest register, and the top's tree to its latest
+gate, so a few far registers would make the whole top late. In release 2.2
+this splits the merge's two gates, whose event, validity and resync
+registers stand beside fast control and the packer (30 and 45 registers,
+387 and 319 um from the merge's lists).
 
 From release 2.0 the leaves are built at ``clkbuf_16`` and then each is
 sized down, within its own family (``clkbuf_4`` to ``clkbuf_16``,
@@ -481,7 +489,7 @@ by more than 0.1 ns, and chooses its cells on estimates aimed at the
 extracted offset. ``clock_taps.txt`` in the build's reports gives the taps
 and arrivals of the routed tree from the final extraction.
 
-In top-40 the taps stand at the slices' clock pins as follows, with their
+In top-45 the taps stand at the slices' clock pins as follows, with their
 late arrival at ss_100C_1v60 on sign-off parasitics flat across both
 levels:
 
@@ -495,26 +503,26 @@ levels:
    * - u_slice0
      - 363.86
      - 368.56
-     - 2.695
+     - 2.599
    * - u_slice1
      - 363.86
      - 1,377.68
-     - 2.696
+     - 2.602
    * - u_slice2
      - 1,021.20
      - 1,377.68
-     - 2.710
+     - 2.631
    * - u_slice3
      - 1,021.20
      - 368.56
-     - 2.708
+     - 2.629
 
 .. figure:: tc_top_clock.png
    :width: 100%
 
-   The routed top (top-40): the clock nets over the placement density of the
+   The routed top (top-45): the clock nets over the placement density of the
    standard cells, from ``make picture-clock-top``.
 
-The flops of both levels, the spare flops among them, are clocked at 5.016
-to 5.519 ns and the SRAM clock pins at 5.038 to 5.214 ns, so the insertion
-is 5.519 ns and the core skew 0.503 ns (``make clock-targets``, top-40).
+The flops of both levels, the spare flops among them, are clocked at 4.918
+to 5.358 ns and the SRAM clock pins at 4.897 to 5.021 ns, so the insertion
+is 5.358 ns and the core skew 0.439 ns (``make clock-targets``, top-45).

@@ -67,7 +67,7 @@ measures the drawn metal of each layer, pins included, over each GDS's
 bounding box and fails above 60% on li1 and met1 to met4 and 76% on met5,
 the densities that the PDK's rules allow over a chip (seen failing in
 ``make metal-density-bad`` on the slice with a met2 sheet over it). On
-release 2.0's GDS (slice-17, top-40):
+release 2.2's GDS (slice-17, top-45):
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +89,10 @@ release 2.0's GDS (slice-17, top-40):
      - 10.7%
    * - met4
      - 19.5%
-     - 16.4%
+     - 16.5%
    * - met5
      - none
-     - 22.0%
+     - 22.7%
 
 No density was measured in smaller windows.
 
@@ -106,25 +106,25 @@ listed in ``power_sources.toml`` of the top's layout build). Static IR drop
 is shared out between the levels: 2% of the supply for the top and 1% for
 the slice, inside the specification's 3% a rail. At the workload's power,
 with each SRAM taken as 5 mW, the measured drops are 0.18% at the top
-(3.19 mV) and 0.008% inside the slice (runs top-40 and slice-17, release
-2.0). The block takes 84.73 mW at the typical corner on the workload
-(top-40), of which the spare cells themselves take 0.11 mW at the top and
-0.035 mW in each slice; their flops stand behind their groups' gates and
-do not toggle.
+(3.18 mV) and 0.008% inside the slice (runs top-45 and slice-17, release
+2.2). The block takes 84.65 mW at the typical corner on the workload
+(top-45). In release 2.0 (top-40) the spare cells themselves took 0.11 mW
+at the top and 0.035 mW in each slice; their flops stand behind their
+groups' gates and do not toggle.
 
 Clock
 -----
 
 ``core_clk`` enters at the southwest corner and is taken as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``. The block's own tree brings it to every flop
-and macro clock pin within 5.519 ns at ss_100C_1v60 with the late derate,
-and the core flops lie within 0.503 ns of each other. The four taps of the
-H-tree, one at each slice's clock pin, arrive within 0.015 ns of each other
-(``make clock-targets``, top-40; 5.399, 0.437 and 0.029 ns in release 1.2).
+and macro clock pin within 5.358 ns at ss_100C_1v60 with the late derate,
+and the core flops lie within 0.439 ns of each other. The four taps of the
+H-tree, one at each slice's clock pin, arrive within 0.032 ns of each other
+(``make clock-targets``, top-45; 5.519, 0.503 and 0.015 ns in release 2.0).
 The tap positions and arrivals, and the scripts that build and balance the
 tree, are part of the hand-off. ``hclk`` enters on the south edge and
-reaches its flops at a mean of 1.29 ns at ss_100C_1v60 (sign-off's clock
-figures, top-40).
+reaches its flops at a mean of 0.90 ns at ss_100C_1v60 (sign-off's clock
+figures, top-45).
 
 Hand-off views
 --------------
@@ -227,10 +227,10 @@ output) are written without it, so the chip's own derate applies to them.
 ``make model-check`` compares the models with flat timing of the routed
 design at ss_100C_1v60 and ff_n40C_1v95, at zero input slew and no load
 beyond the pin's own, and fails where a port group's worst bit differs by
-more than 50 ps. On release 2.0 (top-40) every group of the top's own
-ports agrees within 9 ps, and ``in_lane``, which reaches into the slices
+more than 50 ps. On release 2.2 (top-45) every group of the top's own
+ports agrees within 8 ps, and ``in_lane``, which reaches into the slices
 through the slice's view, within 1 ps at both corners, since the slice's
-views are now timed on the slice sign-off run's extraction. On release 1.2
+views are timed on the slice sign-off run's extraction. On release 1.2
 (eco-3) the model's worst ``in_lane`` hold requirement was 49.6 ps smaller
 than in flat timing at ss_100C_1v60, inside the bound by 0.4 ps, and on
 release 1.0 53 ps, where the check failed (``runs/handoff_1_1.rst``).
@@ -462,8 +462,8 @@ Scan chains
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
      - chain ``k mod 2`` of slice ``k / 2`` (``u_slice0`` to ``u_slice3``)
-     - 2,414 on chains 3, 5 and 6, 2,413 on the others (850 or 849 of the
-       top's, 1,564 of the slice's). Chain 6 held 2,413 before release 1.2.
+     - 2,423 on chains 1 to 7 and 2,422 on chain 0 (859 or 858 of the
+       top's, 1,564 of the slice's), in release 2.2's layout
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
@@ -486,7 +486,7 @@ gated clocks run. ``constraints/tc_top.shift.sdc`` sets both clocks to 50 ns,
 holds ``scan_en`` and ``test_mode`` at 1 by case analysis, and takes the
 same port budgets as function. The functional constraints hold both
 controls at 0. No capture mode is constrained on its own. At 50 ns a bit,
-one load of the longest chain (2,414 flops) takes 120.7 µs.
+one load of the longest chain (2,423 flops) takes 121.2 µs.
 
 Port budgets
 ------------
@@ -569,14 +569,15 @@ changes only between shift and capture, with both clocks at the shift rate
 scan-enable-timing`` times every path from ``scan_en``, flat across both
 levels on the sign-off extraction, with the budget above for ``core_clk``
 registers and the same 5.0 ns for ``hclk`` registers, as ``scan_in[8]``
-has. It reaches 19,784 endpoints (scan flops and clock gates; 72 of them on
-``hclk``), with +36.527 ns of setup at ss and +0.239 ns of hold at ff
-(release 2.0's layout). Sign-off holds ``scan_en`` constant in each mode
+has. It reaches 19,862 endpoints (scan flops and clock gates; 72 of them on
+``hclk``), with +36.163 ns of setup at ss and +0.285 ns of hold at ff
+(release 2.2's layout, top-45). Sign-off holds ``scan_en`` constant in each mode
 and does not time it.
 
-At the functional period ``scan_en`` does not meet its budget: 3,001
-endpoints inside the slices miss setup by up to 0.973 ns at ss (``make
-scan-enable-timing-func``), because the top's layout does not see them. The
+At the functional period ``scan_en`` does not meet its budget: 7,477
+endpoints miss setup by up to 1.337 ns at ss, the worst inside a slice
+(``make scan-enable-timing-func``, top-45), because the top's layout does
+not see the slices' share. The
 slices' timing views hold ``scan_en`` constant, so the top buffers its
 branches to the slices for slew alone, and they take about 5 ns against the
 3.1 ns that the slices' port budget leaves them. ``scan_en`` must therefore
@@ -588,10 +589,10 @@ arrival of their clock, so that it gets its buffer tree. Counted from
 which the port's delay carries, off the ``hclk`` registers' share.
 
 Flat timing across both levels, on the sign-off parasitics of both, meets
-every budget in both modes: the worst setup slack is +0.259 ns at
-ss_100C_1v60, in the top's merge, and the worst hold slack +0.096 ns at
-ff_n40C_1v95, from ``hwdata[1]`` to the bridge's data register (run
-top-40, release 2.0).
+every budget in both modes: the worst setup slack is +0.139 ns at
+ss_100C_1v60, into the top's merge, and the worst hold slack +0.103 ns at
+ff_n40C_1v95, between two of the merge's event registers (run top-45,
+release 2.2).
 
 AHB slave
 ---------

@@ -253,7 +253,7 @@ unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x7C010102
+     - 0x7C010103
      - identification, below
    * - 0x004
      - CONTROL
@@ -457,8 +457,10 @@ its layout revision names (see the testbench in :doc:`specification`).
        same crossing. Raising the offset by 1 repeats one event number, with
        the same cells, and lowering it by 1 skips one, both visible in the
        frame headers. Every locked lane then reports a delay error, which
-       software clears.
-     -
+       software clears. The frame of event 2 stays at offset 0.
+     - stream bench (``tests/benches/``) runs ``step_1`` to ``step_3``
+       and ``wrap`` (every step from -3 to +3, swept over the crossings
+       around event 2)
    * - the offset broadcast and a slice access on the configuration bus
      - They never meet. The broadcast follows the CONTROL write within two
        core cycles, before the bridge can start another access.
@@ -473,12 +475,14 @@ its layout revision names (see the testbench in :doc:`specification`).
        ``bcr_error`` in the same way.
      - ``skew`` (stream, latency and STATUS checked, flag cleared)
    * - ``fast_bcr`` in the first cycle of a crossing other than crossing 0
-     - The crossing counter restarts at 0. From release 1.2 it also sets
-       ``orbit_error``. A ``fast_bcr`` in crossing 0 sets nothing.
+     - The crossing counter restarts at 0. The events still in the slices
+       keep their numbers. From release 1.2 it also sets ``orbit_error``.
+       A ``fast_bcr`` in crossing 0 sets nothing.
      - ``relock`` (``orbit_error`` set, cleared alone, kept by
        ``hresetn`` and cleared by a core reset, or bit 3 left at 0 before
-       release 1.2) and ``event_count`` (no flag after a ``fast_bcr`` in
-       crossing 0 of the third orbit)
+       release 1.2), ``event_count`` (no flag after a ``fast_bcr`` in
+       crossing 0 of the third orbit) and the stream bench's ``restart``
+       (frame numbers and cells across 18 restarts)
    * - ``fast_bcr`` during a core reset, or before the core has left it
      - Ignored. The core leaves reset at the third ``core_clk`` edge after
        ``core_rst_n`` rises, and the first ``fast_bcr`` after that sets the

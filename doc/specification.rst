@@ -432,7 +432,9 @@ the rest in one of the slice's two chains of 1,564), 2,414 on chains 3 and
 ``orbit_error`` flop stands on chain 6 between ``phase_set`` and ``bcr``, so
 chain 6 holds 2,414 flops (850 of the top's) and chains 3, 5 and 6 are the
 longest. Release 2.0 stitches its chains anew from its own placement, with
-the ``orbit_error`` flop among the top's core flops.
+the ``orbit_error`` flop among the top's core flops, and so does release
+2.2, whose chains 1 to 7 hold 2,423 flops and chain 0 2,422 (859 or 858 of
+the top's), with 71 on chain 8.
 
 Size and outline
 ----------------
@@ -687,11 +689,28 @@ line that holds the text below:
    * - Run
      - ERROR line holds
    * - ``rtl/`` at revision 01
-     - ``ID reads 0x7c010102``
+     - ``ID reads 0x7c010103``
    * - ``rtl/`` at revision 00
-     - ``ID reads 0x7c010102``, and a later one
+     - ``ID reads 0x7c010103``, and a later one
        ``(differs in bit 3 orbit_error)``
    * - ``rtl/`` with no revision
      - ``no layout revision given``
    * - ``rtl/`` at revision ``1x``
      - ``is not a layout revision``
+
+Two more checks stand beside the testbench. The stream bench
+(``tests/benches/tc_top_stream_tb.sv``, an extra bench of the top's
+sign-off configuration, run in the simulator by ``make sim-stream``)
+follows the output stream frame by frame across restarts of the crossing
+counter (run ``restart``) and CONTROL writes that lower or raise the offset
+by 1 to 3 (``step_1`` to ``step_3``, and ``wrap`` at natural orbit wraps).
+It checks every frame's number against its own count, its cell count
+against the packer's limit rule taken from the next two frames, ``resync``
+and offset 0 on every frame of event 2, and in ``restart`` the frame's cells
+against the transmitted event. An edge checker (``tests/checks/``), bound
+in every run of the testbench in the simulator, fails a run in which the
+core half's copy of ``hresetn`` changes between ``core_clk`` edges or the
+AHB half's copy of the core's readiness between ``hclk`` edges, while
+``test_mode`` and the domain's own reset are inactive. ``make
+check-stream-bad`` and ``make check-reset-edges-bad`` see each fail on
+release 2.1's rules, rebuilt from the current files.

@@ -1,3 +1,79 @@
+Release 2.2
+===========
+
+Release 2.2 mends four faults of the top's function (``faults_2_2.rst``)
+and lays the top out anew, at layout revision 0x03. The slice's RTL does
+not change, and its layout is rebuilt with release 2.0's sums. Lines of the
+closing run are in ``excerpts/release_2_2.txt``, written by
+``scripts/release_excerpt.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` in a clean clone of f04245f with an empty
+       ``build/`` and HOME, at 8 threads, with the locked files beside it
+       (slice-17, top-45)
+     - 35.0 min, the first 12 beside ``.ci/run``
+     - the slice's DEF and GDS equal release 2.0's by their MD5 sums and
+       the top's equal top-45's (below); ``tc_slice`` SIGNOFF PASS (29
+       checks, 5.4951 mW, setup +0.562 and hold +0.155 ns) and ``tc_top``
+       SIGNOFF PASS (31 checks, 84.646 mW and 497,023 um² within their
+       goals, setup +0.141 and hold +0.103 ns), each figure as in top-45's
+       record run. Every own script passes and every bad-input run fails:
+       the spare groups on a moved cell and a flop clocked through another
+       cell, the spare timing with a gate on an early leaf (-0.499 ns) and
+       on the clock root (-1.412 ns), the SRAM paths with a 7 ns pulse
+       width (-0.924 ns), ``scan_en`` with a 49 ns budget, the model check
+       on an edited model, and the hand-off SDC check on a file that
+       sources the installation, on the slow corner's file at ff (up to
+       2.6 ps apart) and on the SRAM derate set on the library cell (read
+       capture setup 35.0 ps apart).
+       ``signoff: every level and script passed``
+   * - ``signoff run signoff/tc_slice.toml --release`` in the same clone
+     - 7.7 min, beside the top's
+     - SIGNOFF PASS, 29 checks, every figure as in the closing run
+   * - ``signoff run signoff/tc_top.toml --release`` in the same clone
+     - 15.9 min, beside the slice's
+     - SIGNOFF PASS, 31 checks, every figure as in the closing run
+   * - ``signoff lock`` on the release records
+     - seconds
+     - LOCK PASS
+   * - ``.ci/run`` in a clean clone of f04245f with an empty HOME
+     - 12.1 min, beside ``make signoff``
+     - passed (exit 0; flow: 15 passed, 0 failed)
+
+The layout that release 2.2 ships, by the MD5 sums of the closing run:
+
+.. code-block:: text
+
+   af161d97be41dc147f5155cce4945e9e  build/tc_slice/9_final.def
+   9127eb12fd70bdfb164f37793be5c7c7  build/tc_top/9_final.def
+   6caa3c596fbedc63c5f0cf0ffa7af361  build/tc_slice/tc_slice.gds
+   e0412c87bce58ebcdaf225c5d34506bf  build/tc_top/tc_top.gds
+
+Own scripts of the closing run on the top (top-45): flat setup +0.139 ns
+(func) and +1.783 ns (shift, the reset bypass into a slice) at ss, hold
++0.103 ns at ff and +0.322 ns at ss in both modes; insertion 5.358 ns,
+core skew 0.439 ns, tap spread 0.032 ns, hold buffers 1.71% of the top's
+cell area and 0.20% of the slices'; scan flush 9 of 9 chains (2,422 and
+2,423 flops, 71 on ``hclk``) and 2 of 2 in the slice; spare links +0.098
+ns at ff and +0.614 ns at ss; ``scan_en`` +36.163 ns of setup and +0.285
+ns of hold over 19,862 endpoints at the shift period; the SRAMs' read
+capture +3.482 ns, pulse width +4.094 ns and period +8.536 ns at ss and
+port 0 hold +0.133 ns at ff; the models within 8 ps of flat timing (1 ps
+on ``in_lane``); the hand-off SDC in 13 runs equal to the source
+constraints. Outside ``make signoff``, on the same layout in the working
+build: ``make scan-enable-timing-func`` (-1.337 ns at the functional
+period, 7,477 endpoints, not required) and ``make metal-density`` (top at
+most 26.3% on met1 and 22.7% on met5). Not run for this release: ``make
+eco-example`` and ``make eco-paths``, which belong to release 2.0's layout
+(at ``v2.0.1`` to ``v2.1``); a clean ``make signoff`` of the commits after
+f04245f, which add records and documents only.
+
 Release 2.1
 ===========
 
@@ -190,7 +266,8 @@ last commit of the release's documents, after the commit that its closing
 run built. The tags of releases 1.0 to 1.2.1 were found missing from the
 repository on 2026-12-25 and were set again on the commits that these
 records name; the tags of releases 1.0 to 2.0.2 were found missing again
-on 2026-12-25, later that day, and were set again the same way.
+on 2026-12-25, later that day, and were set again the same way, and so
+were those of releases 1.0 to 2.1 on 2026-12-25 once more.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +276,11 @@ on 2026-12-25, later that day, and were set again the same way.
    * - Tag
      - Commit
      - Built from
+   * - ``v2.2``
+     - the commit that records the ``.ci/run`` of the release records
+     - f04245f
    * - ``v2.1``
-     - the commit that records the ``.ci/run`` of 1b2c89a
+     - 0fb3b80
      - 6fd1fc7
    * - ``v2.0.2``
      - 498ccaa

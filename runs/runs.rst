@@ -377,8 +377,35 @@ router's own count.
      - not read
      - not routed
      - 207,209 to 205,754 um², 488 cells resized, 23 buffers added
+   * - top-44
+     - release 2.2's RTL with release 2.1's settings: every sign-off check
+       but the cell-area goal (``faults_2_2.rst``)
+     - +0.197
+     - 0
+     - +0.098
+     - not read
+     - 0
+     - 502,224 um² (over the goal), 85.14 mW
+   * - e1 to e4
+     - trials on top-44's netlist: clock balance rules, ``-may_skew 0``,
+       ``-clone_clock_gates`` (``faults_2_2.rst``); none taken
+     - flow only
+     - 0
+     - flow only
+     - not read
+     - 0
+     - 497,348 um² (e1, e4, insertion 6.05 ns by the flow) or as top-44
+   * - top-45
+     - the clock step splits the merge's two gates (e5 rebuilt): every
+       sign-off check with the goals, record renewed
+     - +0.141
+     - 0
+     - +0.103
+     - not read
+     - 0
+     - 4.287 mm², 497,023 um², 84.65 mW
 
-Records: ``sram_views.rst`` (release 2.1's SRAM views and the timing of release 2.0's layout with them), ``handoff_sdc.rst`` (release 2.1's hand-off SDC and its check), ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
+Records: ``faults_2_2.rst`` (release 2.2's four design faults, their runs, top-44, the trials and top-45), ``sram_views.rst`` (release 2.1's SRAM views and the timing of release 2.0's layout with them), ``handoff_sdc.rst`` (release 2.1's hand-off SDC and its check), ``power_recovery.rst`` (release 2.0's analysis and layout runs), ``release.rst`` (the release runs), ``slice.rst`` (slice-1 to slice-9; slice-10 is in ``eco.rst``), ``top.rst`` (top-study, top-1 to
 top-18), ``eco.rst`` (eco-1 to eco-4, release 1.2's metal-only change and release 1.2.1), ``eco_example.rst`` (eco-5, the example change on release 2.0's top), ``scan_enable.rst`` (the timing of ``scan_en``, top-42 and top-43), ``handoff_1_1.rst`` (the hand-off checks), ``sizing.rst`` (the
 choice of ``TOP_K``, and the area recovery that was not taken). Sign-off
 and target script excerpts of the closing run of release 1.2 (slice-9,
