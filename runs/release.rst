@@ -45,6 +45,10 @@ closing run are in ``excerpts/release_2_2.txt``, written by
    * - ``.ci/run`` in a clean clone of f04245f with an empty HOME
      - 12.1 min, beside ``make signoff``
      - passed (exit 0; flow: 15 passed, 0 failed)
+   * - ``.ci/run`` in a clean clone of 5c288cc (the release records) with
+       an empty HOME, run alone
+     - 11.5 min
+     - passed (exit 0; flow: 15 passed, 0 failed)
 
 The layout that release 2.2 ships, by the MD5 sums of the closing run:
 
@@ -277,7 +281,7 @@ were those of releases 1.0 to 2.1 on 2026-12-25 once more.
      - Commit
      - Built from
    * - ``v2.2``
-     - the commit that records the ``.ci/run`` of the release records
+     - the commit that records the ``.ci/run`` of 5c288cc
      - f04245f
    * - ``v2.1``
      - 0fb3b80
