@@ -150,7 +150,7 @@ bits 31:30 are ``2'b10``, and ``h`` is bits 29:28.
        count is cleared and the last ``h`` becomes ``h``. Otherwise the miss
        count increments and the last ``h`` increments. When the miss count
        reaches 4 the lane returns to hunt with the run count cleared and
-       the slip kept.
+       the slip and the delay kept.
 
 After a core reset each lane is in hunt with slip 0 and both counts 0. The
 aligner first runs in crossing 1 after the phase is set, because in crossing
@@ -158,9 +158,10 @@ aligner first runs in crossing 1 after the phase is set, because in crossing
 therefore locks in crossing 4.
 
 The delay line keeps the data bits (27:0) of the last four values of ``F``.
-In every crossing in which the lane is locked and its header is valid, the
-aligner computes ``d = (h - (c - 1 - OFFSET)) mod 4``, with ``c`` the crossing
-counter modulo 4 and ``OFFSET`` the lane offset register. In the crossing in
+In every crossing in which the lane is locked after its state update and
+its header is valid, the aligner computes
+``d = (h - (c - 1 - OFFSET)) mod 4``, with ``c`` the crossing counter modulo
+4 and ``OFFSET`` the lane offset register. In the crossing in
 which it locks, the lane's delay takes ``d``. Later, a different ``d`` sets
 the lane's sticky delay error and replaces the delay. The lane's output in
 crossing ``c`` is the delay line entry ``F(c - delay)`` when the lane is
@@ -180,13 +181,18 @@ The event that leaves the aligners in a crossing is numbered
 ``E = c - 1 - OFFSET`` modulo 3564, with ``c`` the crossing counter and
 ``OFFSET`` as they stand in that crossing. The event keeps this number
 through the slices, so the events still in the slices when a ``fast_bcr``
-restarts the counter keep the numbers of the old count. The events that
-leave the aligners in crossings 0 to ``OFFSET``, counted from the first
-accepted ``fast_bcr``, are not valid and produce no frame. Every later
-crossing produces exactly one frame, in the crossing's own slot of the
-stream, which is slot ``E`` while no restart or CONTROL write changes the
-numbering. ``lane_fault`` is set in an event's frame when any of its twelve
-lanes was not locked for it.
+restarts the counter keep the numbers of the old count.
+
+Validity uses a count of its own, ``v``, the number of crossings since the
+first accepted ``fast_bcr`` after a core reset, which later ``fast_bcr`` do
+not restart. An event is valid when ``v`` of the crossing in which it leaves
+the aligners is at least ``1 + OFFSET``, with the ``OFFSET`` of that
+crossing. Nothing is latched, so an ``OFFSET`` raised in the first crossings
+can make an event invalid after a valid one. An invalid event produces no
+frame. Every valid event produces exactly one frame, in the crossing's own
+slot of the stream, which is slot ``E`` while no restart or CONTROL write
+changes the numbering. ``lane_fault`` is set in an event's frame when any of
+its twelve lanes was not locked for it.
 
 Slice datapath
 --------------
