@@ -222,8 +222,9 @@ The counts are those of the functional clocks. A back-to-back transfer
 waits longer because the bridge must first see the previous acknowledge
 fall, and the first transfer after ``hresetn`` waits one cycle more because
 the acknowledge synchronizer leaves reset at 1. As the phase between the
-asynchronous clocks drifts, a count can change by one (8 instead of 9 back
-to back, for example), so a master waits on ``hreadyout`` alone.
+asynchronous clocks drifts, a count can be one fewer (8 instead of 9 back
+to back, for example), never more, so a master waits on ``hreadyout``
+alone.
 
 An ERROR response takes two cycles, the first with ``hreadyout`` low and the
 second with it high, and ``hresp`` is high in both. The slave can take a new
@@ -238,8 +239,9 @@ zero and are ignored on writes.
 Register map
 ------------
 
-Every address from 0x000 to 0xFFF that the table below does not list is
-unmapped.
+The slave decodes the word address ``haddr[11:2]``, so each register takes
+the four bytes from its address. Every word from 0x000 to 0xFFF that the
+table below does not list is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -338,10 +340,12 @@ STATUS holds four flags:
 ``bcr_error`` and ``orbit_error`` are sticky. Each is set in the core cycle
 after the one in which ``fast_bcr`` is high, and a set wins over a clear in
 the same cycle. The first ``fast_bcr`` after a core reset finds the crossing
-counter at its reset value 0 and sets neither flag, and a ``fast_bcr`` in
-the second cycle of a crossing sets ``bcr_error`` alone. A ``fast_bcr`` held
-high for two cycles from the first cycle of a crossing sets both when the
-counter is not at 0.
+counter at its reset value 0 and sets neither flag. Held high for two
+cycles, it sets the phase in its first cycle, and its second cycle, which
+is then the second cycle of crossing 0, sets ``bcr_error``. A later
+``fast_bcr`` in the second cycle of a crossing sets ``bcr_error`` alone, and
+one held high for two cycles from the first cycle of a crossing sets both
+when the counter is not at 0.
 
 LANE_STATUS\ *s* holds the state of lane ``i`` (0 to 2) of slice ``s``,
 which is lane ``3s+i``. The fields are those of the lane aligner in
@@ -502,9 +506,12 @@ its layout revision names (see the testbench in :doc:`specification`).
      - ``reset_core`` (reset started in each of 12 ``hclk`` cycles of a
        write and of a read, registers at reset values afterwards)
    * - transfer in the first ``hclk`` cycle after ``core_rst_n`` rises
-     - ERROR, no effect. Transfers are refused for 4 to 5 ``hclk`` cycles
-       after the release, until the core half's ready flag has crossed the
-       synchronizer. Software can read ID until it answers OKAY.
+     - ERROR, no effect. Counted by the ``hclk`` edge at which the address
+       phase ends, a transfer gets ERROR at the first to fourth edge after
+       ``core_rst_n`` rises and either response at the fifth and the sixth
+       (the sixth only where the armed flag meets an ``hclk`` edge in the
+       synchronizer), and is taken from the seventh. Software can read ID
+       until it answers OKAY.
      - ``reset_core`` (a write across the release is refused with no
        effect or done, either accepted)
    * - ``hresetn`` during a transfer
@@ -548,12 +555,85 @@ the numbering keeps the frame of event 2 at offset 0, and where a CONTROL
 write skips event 2 the receiver resynchronizes in the next orbit
 (:doc:`specification`, Packer and frame).
 
+Slice datapath ports
+--------------------
+
+The slice ``tc_slice`` is a partition of its own, placed four times. Its
+datapath ports run on ``core_clk`` and are listed below as the top drives
+and connects them. Cycles are counted from the first cycle of
+the crossing ``c`` in which an event leaves the aligners, which is cycle 0.
+In that crossing the slice samples ``P(c)``, and a lane with delay 0 and
+slip 0 presents the event's word on ``lane`` in the crossing before
+(:doc:`specification`, Lane aligner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Bits
+     - In/out
+     - Content and timing
+   * - ``lane``
+     - 96
+     - in
+     - lane ``i`` of the slice in bits ``32i+31:32i``, from ``in_lane``
+       bits ``96s+95:96s`` of slice ``s``
+   * - ``bx_phase``
+     - 1
+     - in
+     - high in the second cycle of every crossing from the first accepted
+       ``fast_bcr`` on
+   * - ``bcr``
+     - 1
+     - in
+     - high with ``bx_phase`` in crossing 0
+   * - ``slice_id``
+     - 2
+     - in
+     - the slice's number ``s``, constant
+   * - ``rank_addr``
+     - 48
+     - out
+     - the address of rank ``i`` in bits ``6i+5:6i``, with rank 0 the
+       best, in cycles 12 and 13
+   * - ``rank_code``
+     - 72
+     - out
+     - the code of rank ``i`` in bits ``9i+8:9i``, in cycles 12 and 13
+   * - ``rank_fault``
+     - 1
+     - out
+     - high when a lane of the slice was not locked for the event, in
+       cycles 12 and 13
+   * - ``coarse_sum``
+     - 46
+     - out
+     - the sums of region ``s``, the low half (rows 0 and 1) in bits 22:0
+       and the high half in bits 45:23, in cycles 12 and 13
+   * - ``vert_out_sum``, ``horiz_out_sum``
+     - 42
+     - out
+     - the partial sums of the slice's last column, rows 0 and 1 in bits
+       20:0 and rows 2 and 3 in bits 41:21, in cycles 10 and 11. Both
+       carry the same flop.
+   * - ``vert_in_sum``, ``horiz_in_sum``
+     - 42
+     - in
+     - the partial sums of slice ``s - 1`` in the same layout, sampled in
+       cycle 10 of the same event, on ``horiz_in_sum`` for an even
+       ``slice_id`` and on ``vert_in_sum`` for an odd one. The other is
+       not used.
+
+The edge-sum inputs take the previous slice's outputs of the same event, so
+the ports connect directly.
+
 Slice configuration bus
 -----------------------
 
-The slice ``tc_slice`` is a partition of its own, and the top reaches its
-registers over the configuration bus ``cfg_*``, in ``core_clk``. The top
-drives the bus from registers; the slice answers from a register.
+The top reaches the slice's registers over the configuration bus
+``cfg_*``. The top drives the bus from registers; the slice answers from a
+register.
 
 .. list-table::
    :header-rows: 1
@@ -596,16 +676,17 @@ drives the bus from registers; the slice answers from a register.
      - lane status of slice ``s``
      - read: ``{slip, delay, delay_error, locked}`` of the slice's three
        lanes, lane 0 in the low bit of each field (27 bits); a write clears
-       each lane's delay error whose ``cfg_wdata`` bit is 1
+       the delay error of lane ``i`` where ``cfg_wdata`` bit ``i`` is 1
    * - 0x84
      - lane offset
-     - 2 bits, 0 after reset, written in every slice and read from slice 0
+     - 2 bits, 0 after reset, written in every slice; only slice 0 answers
+       a read, and the other slices read 0
 
-A write takes effect at the second rising edge after the cycle in which
-``cfg_wr`` is high. After the cycle in which ``cfg_rd`` is high,
-``cfg_rdata`` holds the addressed register's value from the second rising
-edge on, as it stood one cycle after ``cfg_rd``, and keeps it until the
-same point of the next read, whatever writes come between. A read of an
-address that the slice does not hold gives 0. ``cfg_rdata`` is 0 after a
-reset. The top ORs the four slices' ``cfg_rdata`` and samples it once for
+Rising edges are counted from the one that ends the cycle in which
+``cfg_wr`` or ``cfg_rd`` is high, which is the first. A write takes effect
+at the second edge. After a read, ``cfg_rdata`` holds the addressed
+register's value from the second edge on, as it stood in the cycle after
+the one with ``cfg_rd``, and keeps it until the same point of the next
+read, whatever writes come between. A read of an address that the slice
+does not hold gives 0. ``cfg_rdata`` is 0 after a reset. The top ORs the four slices' ``cfg_rdata`` and samples it once for
 each read.
